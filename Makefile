@@ -48,3 +48,9 @@ include $(wildcard flow/*.mk)
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Every level from a clean checkout to GDS, sign-off of each and the project's own checks.
+# It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

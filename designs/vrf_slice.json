@@ -42,8 +42,18 @@
     "inc": [],
     "instance": "dut.gen_slice[0].u_slice",
     "plusargs": [
-      "+test=virus_workload"
-    ]
+      "+test=wave32_rate",
+      "+test=virus_workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=landing",
+      "+test=bank_pressure",
+      "+test=pending_hold",
+      "+test=core_reset",
+      "+test=bist_apb",
+      "+test=bist_fault +ram_fault"
+    ],
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": "model/vrf_model.sv",

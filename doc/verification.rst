@@ -127,6 +127,139 @@ in control logic. These survive:
        before the result is sampled. A fault seen only by the last reads
        would catch it.
 
+Scan shift
+----------
+
+``make scan-top`` flushes a random pattern through all 18 chains of the
+top's netlist, with the eight slices bound to the slice's final netlist,
+cells modelled from the kit's Liberty and the clock gate and macro models
+from ``sim/``. Both resets are applied and released first, and then
+``test_mode`` and ``scan_en`` stay high while both clocks shift at
+100 MHz. ``pclk`` trails ``clk`` by a quarter period and leads it for the
+last 128 shifts, so a chain that mixes the two clocks loses a stage and
+fails. Lengths and parities come from the chain reports of the stitch. The
+run prints ``SCAN PASS``, or ``SCAN FAIL`` with the chain and the bit.
+``make scan-top-bad`` bypasses the middle stage of chain 17 in a copy of
+the netlist and passes only when the simulation fails. The top is not
+routed yet, so the run below used its placed netlist (``make
+netlist-top-place``, then ``TOP_SCAN_NETLIST=build/scan_top/3_place.v``)
+with the routed slice. It takes about six and a half minutes, nearly all
+of it in building the Verilator model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Stages
+     - Parity
+     - Result
+   * - 0 to 15, two in each slice
+     - ``clk``
+     - 1,328 each
+     - true
+     - pass
+   * - 16, top core registers
+     - ``clk``
+     - 5,469
+     - inverted
+     - pass
+   * - 17, APB registers
+     - ``pclk``
+     - 74
+     - true
+     - pass
+
+The netlists are simulated without delays, so hold along the chains is
+left to the shift mode's timing checks, and capture is not simulated.
+
+Layout checks across the hierarchy
+----------------------------------
+
+Signoff judges each level on its own and times the top with the slices as
+Liberty views. Five short scripts of our own measure what only the whole
+block shows. They read the final results of both levels by default
+(``CHECK_TOP_DB``, ``CHECK_TOP_SPEF``, ``CHECK_SLICE_DB``,
+``CHECK_SLICE_SPEF`` and ``CHECK_SLICE_NETLIST`` point them elsewhere). Each
+run prints one line that starts with the check's name and ``PASS`` or
+``FAIL`` and gives its figure. A missing file, an unannotated net, a link
+error or a crash is a failure. ``make checks`` runs all five, and ``make
+checks-bad`` runs each on a faulty input from ``tests/cases``, where it must
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it measures
+     - Limit
+     - Faulty input
+   * - ``flat-timing``
+     - setup and hold WNS and TNS of the flat block in OpenSTA, in every mode
+       that ``signoff/seginus_vrf.toml`` lists, at SS and FF
+     - no negative slack
+     - ``slow_slice_clock.tcl``, the clock of ``gen_slice[3]`` 500 ps late
+   * - ``clock-domain``
+     - insertion delay and skew of ``core_clk`` over every top flop, slice
+       flop and macro ``rclk`` and ``wclk`` pin of the flat block at SS, TT
+       and FF
+     - 600 ps and 100 ps
+     - ``slow_slice_clock.tcl``
+   * - ``slvt-share``
+     - SLVT instances (names ending in ``_SL``) among the placed instances of
+       the top and eight slices
+     - 25%
+     - ``slvt_swap.tcl``, every slice cell swapped for its SLVT twin
+   * - ``counts``
+     - placed instances of the top plus eight times the slice, and the
+       ``vrf_slice`` and ``fakeregfile_128x64`` instances
+     - exactly 8 and 64
+     - ``macro_removed.tcl``, one macro of the slice deleted
+   * - ``slice-fit``
+     - slice utilization, and the channel between each pair of neighbouring
+       slices in the top
+     - 12 um
+     - ``slice_moved.tcl``, the east slice moved 10 um further east
+
+For the flat design we write the top's netlist from its database without
+taps and fillers, bind each ``gen_slice[k].u_slice`` to the slice's final
+netlist and read the slice's SPEF once for each copy with ``read_spef
+-path``. The macros are timed by the run-time Liberty copy, and the cells by
+the kit's NLDM Liberty of every Vt at the corner in question. Clocks are
+propagated. The constraints are read before the parasitics, because
+OpenSTA times a ``set_load`` that follows ``read_spef`` wrongly, so
+``at_mean_arrival`` picks its reference register from latencies without
+wire parasitics. The timing itself uses the full parasitics. As in the
+slice's own constraints, the macros take a 10% derate because the kit gives
+them a typical view only, and their paths are estimates.
+
+Each mode and corner is one OpenSTA session of about four minutes, because
+several corners in one session mix clock latencies. ``make -j2
+CHECK_THREADS=2 flat-timing`` runs two sessions at once.
+
+The clock domain check drops every derate and takes the latest rising
+arrival of ``core_clk`` at each sink as its insertion delay from ``clk``,
+and the spread of those arrivals as the skew. It also prints the shares
+of the plan for information: each slice's insertion from the cell behind
+its clock pin and its skew (250 ps and 60 ps), the spread of the slice
+pins (20 ps), and the largest offset of a top flop from the mean arrival in
+the slices (20 ps). The same script times the slice alone from its own
+final netlist and SPEF and prints its insertion and skew against its share.
+
+The counts leave fillers out and keep taps and macros in. The
+specification's estimate of about 199,000 placed instances is printed for
+comparison and does not fail the check. The slice utilization is the cell
+area over the core less the macros, and the cells and macros over the
+core are printed beside it, which is how the plan's 54% at RTL freeze is
+defined.
+
+A top that is only placed can be timed with ``TOP_PARASITICS=estimated``
+and ``CHECK_TOP_DB`` set to its placed database. The top's parasitics are
+then estimated from placement, the lines say so, and a clean run prints
+``ESTIMATE ONLY`` and fails the target. Before clock tree synthesis the
+top's clock is one unbuffered net, so such figures show only that the
+inputs bind.
+
 Weaknesses
 ----------
 

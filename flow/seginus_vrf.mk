@@ -20,6 +20,21 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(TOP_ORFS) place
 
+# After placement: each stage keeps its database, so a run restarts from the stage that
+# changed
+.PHONY: cts-top grt-top route-top final-top
+cts-top: place-top
+	$(TOP_ORFS) cts
+
+grt-top: cts-top
+	$(TOP_ORFS) grt
+
+route-top: grt-top
+	$(TOP_ORFS) route
+
+final-top: route-top
+	$(TOP_ORFS) finish
+
 # CI does not place the top, so the early check reads its netlist unless told otherwise.
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/1_2_yosys.v
 ci-top-early: synth-top

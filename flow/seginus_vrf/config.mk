@@ -13,6 +13,7 @@ SLICE_VIEWS ?= $(TOP_ROOT)/build/vrf_slice/abstract
 export SLICE_LEF ?= $(SLICE_VIEWS)/vrf_slice.lef
 export SLICE_LIB_SLOW ?= $(SLICE_VIEWS)/vrf_slice_slow.lib
 export SLICE_LIB_FAST ?= $(SLICE_VIEWS)/vrf_slice_fast.lib
+export SLICE_GDS ?= $(TOP_ROOT)/build/vrf_slice/results/asap7/vrf_slice/base/6_final.gds
 SLICE_RTL = $(addprefix $(TOP_ROOT)/rtl/, \
 	vrf_slice.sv vrf_bank.sv vrf_collector.sv vrf_operand_out.sv vrf_ram_128x64.sv)
 
@@ -28,8 +29,9 @@ endif
 export VERILOG_FILES = $(filter-out $(SLICE_RTL),$(TOP_RTL))
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_LIB_SLOW)
-export SDC_FILE = $(TOP_ROOT)/constraints/seginus_vrf.sdc
+export SDC_FILE = $(TOP_ROOT)/constraints/seginus_vrf_flow.sdc
 export TOP_SDC = $(SDC_FILE)
+export TOP_SDC_DIR = $(TOP_ROOT)/constraints
 
 # Corners: synthesis maps at the slow one, repair looks at both
 export CORNER = WC
@@ -38,15 +40,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 export ASAP7_USE_VT = LVT RVT
 
+# Metrics reports are skipped: after the clock tree, the stock report had not ended after
+# 17 minutes
+export SKIP_REPORT_METRICS = 1
+
 # Synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
-# The floorplan's timing repair spins on the core reset path into apb_pready, which the
-# SDC times as a one-period core to APB path against the 4 ns output budget, so ABC's
-# buffers are removed there instead and repair waits for placement.
+# ABC's buffers are removed at the floorplan, and repair waits for placement
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan: the band height is what the east pins of the memory return need on every
@@ -71,11 +75,28 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/guide.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/guide_release.tcl
 
-# Clock tree and repair: port budgets are read again once the tree is built
+# Clock tree and repair: port budgets are read again once the tree is built. The slices'
+# clock pins are sinks with the latency that their views carry. LVT buffers, as in the
+# slice, and no non-default rule on the root, since repair after the tree stops on it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.02
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
 
-# Final report: M8 and M9 carry the mesh and need resistance for the drop analysis
+# Routing: signals M2 to M7, M8 and M9 for power. Slew keeps 30% to spare for extraction.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SLEW_MARGIN = 30
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/common/connect_supplies.tcl
+
+# GDS: the slices' own layout, and the register files have none
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Final report: M8 and M9 carry the mesh and need resistance for the drop analysis, and the
+# extracted parasitics are read for each corner
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl

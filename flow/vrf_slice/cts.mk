@@ -15,4 +15,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 # scan stage (QN straight into the next SI) wanted a buffer at FF, 1,600 of them.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired with 10 ps to spare, since extraction took 3 ps from the routed estimate
+export SETUP_SLACK_MARGIN = 10

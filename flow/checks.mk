@@ -1,0 +1,152 @@
+# Layout checks across the hierarchy, on the final databases of both levels
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+CHECK_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+CHECK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+CHECK_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+CHECK_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+CHECK_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+CHECK_VTS ?= R L SL
+CHECK_THREADS ?= 4
+
+# Top parasitics are extracted from the final top. A placed top can be timed with
+# TOP_PARASITICS=estimated, which never passes.
+TOP_PARASITICS ?= extracted
+
+# Modes and their constraint files as each sign-off configuration lists them, as
+# NAME=FILE,FILE
+toml_modes = $(shell python3 -c 'import sys, tomllib; \
+	config = tomllib.load(open(sys.argv[1], "rb")); \
+	print(" ".join(mode["name"] + "=" + ",".join(mode["sdc"]) for mode in config["mode"]))' $(1))
+mode_sdc = $(subst $(comma),$(space),$(patsubst $(1)=%,%,$(filter $(1)=%,$(2))))
+comma := ,
+space := $(subst ,, )
+TOP_MODES = $(call toml_modes,signoff/seginus_vrf.toml)
+SLICE_MODES = $(call toml_modes,signoff/vrf_slice.toml)
+
+# Flat design inputs: the top netlist written from its database, and the estimated
+# top parasitics when asked for
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_NETLIST := $(FLAT_DIR)/seginus_vrf.v
+FLAT_ESTIMATE := $(FLAT_DIR)/seginus_vrf_estimated.spef
+FLAT_TOP_SPEF = $(if $(filter estimated,$(TOP_PARASITICS)),$(FLAT_ESTIMATE),$(CHECK_TOP_SPEF))
+FLAT_ENV = KIT_LIB_DIR=$(KIT_DIR)/lib/NLDM CHECK_VTS="$(CHECK_VTS)" MACRO_LIB=$(MACRO_LIB) \
+	SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+	TOP_NETLIST=$(FLAT_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TOP_PARASITICS=$(TOP_PARASITICS) \
+	CHECK_THREADS=$(CHECK_THREADS)
+
+.PHONY: flat-inputs
+flat-inputs: platform macro-views
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_NETLIST) $(FLAT_ESTIMATE)
+	@test -f $(CHECK_TOP_DB) || { echo "FLAT INPUTS FAIL: no top database $(CHECK_TOP_DB)"; exit 1; }
+	@test -n "$(TOP_MODES)" || { echo "FLAT INPUTS FAIL: no modes read from signoff/seginus_vrf.toml"; exit 1; }
+	TOP_DB=$(CHECK_TOP_DB) TOP_NETLIST=$(FLAT_NETLIST) PLATFORM_RC=$(PLATFORM_COPY)/setRC.tcl \
+	  TOP_ESTIMATE=$(if $(filter estimated,$(TOP_PARASITICS)),$(FLAT_ESTIMATE)) \
+	  UNITS_LIB=$(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	  openroad -no_splash -exit scripts/flat_inputs.tcl > $(FLAT_DIR)/inputs.log 2>&1 || \
+	  { tail -n 5 $(FLAT_DIR)/inputs.log; echo "FLAT INPUTS FAIL: no netlist from $(CHECK_TOP_DB)"; exit 1; }
+
+# One OpenSTA session per mode and corner, because several corners in one session mix
+# clock latencies. A run records its verdict in its log and never stops make, so that
+# make -j2 CHECK_THREADS=2 can run two at once.
+FLAT_CORNERS ?= SS FF
+FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(TOP_MODES),$(firstword $(subst =, ,$(mode)))-$(corner)))
+
+# flat_run: log name, mode, corner, constraint files, level, script, edit
+define flat_run
+-CHECK_LEVEL=$(5) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC="$(4)" CHECK_EDIT=$(7) $(FLAT_ENV) \
+	  sta -no_splash -exit scripts/$(6).tcl > $(FLAT_DIR)/$(1).log 2>&1
+@grep -h "^[A-Z ]* \(PASS\|FAIL\|ESTIMATE ONLY\|SLICE\)\|^slice pins spread" $(FLAT_DIR)/$(1).log || \
+	  echo "$(1) stopped without its verdict, see $(FLAT_DIR)/$(1).log"
+endef
+
+# flat_verdict: name, log names, pattern of a good line
+define flat_verdict
+@passed=$$(cat $(foreach log,$(2),$(FLAT_DIR)/$(log).log) 2>/dev/null | grep -c "$(3)"); \
+	echo "$(1): $$passed of $(words $(2)) runs good"; \
+	test $(words $(2)) -gt 0 && test "$$passed" -eq $(words $(2))
+endef
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+	$(call flat_verdict,flat timing,$(addprefix timing-,$(FLAT_RUNS)),^FLAT TIMING PASS)
+
+flat-timing-%: flat-inputs
+	$(call flat_run,timing-$*,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(call mode_sdc,$(word 1,$(subst -, ,$*)),$(TOP_MODES)),block,flat_timing)
+
+# The bad run must fail on slack, not for want of an input.
+flat-timing-bad: flat-inputs
+	$(call flat_run,timing-bad,func,SS,$(call mode_sdc,func,$(TOP_MODES)),block,flat_timing,$(PROJECT_DIR)/tests/cases/slow_slice_clock.tcl)
+	@grep -q "^slowed " $(FLAT_DIR)/timing-bad.log && \
+	  grep -q "^FLAT TIMING FAIL: mode func at SS" $(FLAT_DIR)/timing-bad.log || \
+	  { echo "flat timing did not fail on slack with a slice clock 500 ps late"; exit 1; }
+	@echo "flat timing failed with a slice clock 500 ps late, as it should"
+
+# Insertion and skew over the flat block at every corner, and each slice alone for
+# its share
+CLOCK_CORNERS ?= SS TT FF
+TOP_FUNC_SDC = $(call mode_sdc,func,$(TOP_MODES))
+SLICE_FUNC_SDC = $(call mode_sdc,func,$(SLICE_MODES))
+
+.PHONY: clock-domain clock-domain-bad
+clock-domain: $(addprefix clock-domain-block-,$(CLOCK_CORNERS)) $(addprefix clock-domain-slice-,$(CLOCK_CORNERS))
+	$(call flat_verdict,slice clock share,$(addprefix clock-slice-,$(CLOCK_CORNERS)),^CLOCK DOMAIN SLICE:)
+	$(call flat_verdict,clock domain,$(addprefix clock-block-,$(CLOCK_CORNERS)),^CLOCK DOMAIN PASS)
+
+clock-domain-block-%: flat-inputs
+	$(call flat_run,clock-block-$*,func,$*,$(TOP_FUNC_SDC),block,clock_domain)
+
+clock-domain-slice-%: macro-views
+	@mkdir -p $(FLAT_DIR)
+	$(call flat_run,clock-slice-$*,func,$*,$(SLICE_FUNC_SDC),slice,clock_domain)
+
+clock-domain-bad: flat-inputs
+	$(call flat_run,clock-bad,func,SS,$(TOP_FUNC_SDC),block,clock_domain,$(PROJECT_DIR)/tests/cases/slow_slice_clock.tcl)
+	@grep -q "^slowed " $(FLAT_DIR)/clock-bad.log && \
+	  grep -q "^CLOCK DOMAIN FAIL: insertion" $(FLAT_DIR)/clock-bad.log || \
+	  { echo "the clock domain check did not fail with a slice clock 500 ps late"; exit 1; }
+	@echo "the clock domain check failed with a slice clock 500 ps late, as it should"
+
+# Checks on the two databases. odb_check: script, edit, log
+define odb_check
+TOP_DB=$(CHECK_TOP_DB) SLICE_DB=$(CHECK_SLICE_DB) CHECK_EDIT=$(2) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit scripts/$(1).tcl 2>&1 | tee $(CHECKS_DIR)/$(3).log
+endef
+
+# odb_check_bad: name, script, edit, log, verdict line expected
+define odb_check_bad
+@mkdir -p $(CHECKS_DIR)
+@if $(call odb_check,$(2),$(3),$(4)); then \
+	  echo "the $(1) check passed a faulty database"; exit 1; \
+	fi
+@grep -q "$(5)" $(CHECKS_DIR)/$(4).log || { echo "the $(1) check stopped without its verdict"; exit 1; }
+@echo "the $(1) check failed on a faulty database, as it should"
+endef
+
+.PHONY: slvt-share slvt-share-bad counts counts-bad slice-fit slice-fit-bad
+slvt-share:
+	@mkdir -p $(CHECKS_DIR)
+	$(call odb_check,slvt_share,,slvt_share)
+
+slvt-share-bad:
+	$(call odb_check_bad,SLVT share,slvt_share,$(PROJECT_DIR)/tests/cases/slvt_swap.tcl,slvt_share_bad,^SLVT SHARE FAIL: [0-9.]*% SLVT)
+
+counts:
+	@mkdir -p $(CHECKS_DIR)
+	$(call odb_check,block_counts,,counts)
+
+counts-bad:
+	$(call odb_check_bad,counts,block_counts,$(PROJECT_DIR)/tests/cases/macro_removed.tcl,counts_bad,^COUNTS FAIL: 8 vrf_slice copies. 56 fakeregfile_128x64 macros)
+
+slice-fit:
+	@mkdir -p $(CHECKS_DIR)
+	$(call odb_check,slice_fit,,slice_fit)
+
+slice-fit-bad:
+	$(call odb_check_bad,slice fit,slice_fit,$(PROJECT_DIR)/tests/cases/slice_moved.tcl,slice_fit_bad,^SLICE FIT FAIL: widest channel)
+
+# Every check, then every check on its faulty input
+.PHONY: checks checks-bad
+checks: flat-timing clock-domain slvt-share counts slice-fit
+checks-bad: flat-timing-bad clock-domain-bad slvt-share-bad counts-bad slice-fit-bad

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Whole sign-off: both levels rebuilt to GDS, the signoff command on each, and the
+# project's own checks, each reported on its own line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/signoff_logs
+mkdir -p "$logs"
+rm -f "$logs"/*.log
+
+cores=${SIGNOFF_CORES:-8}
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($logs/$name.log)"
+    tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Slice to GDS and its views for the top, one corner a session
+step slice_flow make --no-print-directory abstract-slice NUM_CORES="$cores"
+step slice_signoff signoff run signoff/vrf_slice.toml -j "$cores"
+
+# Top to GDS over the routed slice
+step top_flow make --no-print-directory final-top TOP_CORES="$cores"
+step top_signoff signoff run signoff/seginus_vrf.toml -j "$cores"
+
+# The project's own checks, and each seen to fail on its bad input
+for check in flat-timing clock-domain slvt-share counts slice-fit scan-slice scan-top xcheck; do
+  step "$check" make --no-print-directory "$check"
+  step "$check-bad" make --no-print-directory "$check-bad"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
