@@ -59,11 +59,12 @@ Writes use the same distribute stage.
      - Work
    * - W
      - write taken, registered at the top (and its data in the slice) at
-       the end of the cycle
+       the end of the cycle, the ALU write already mapped to its bank and
+       row
    * - W+1
-     - bank and row mapped, memory return arbitrated against the ALU write,
-       scoreboard checked, command and clearing decision registered at the
-       end of the cycle
+     - memory return mapped to its bank and row and arbitrated against
+       the ALU write, scoreboard checked, command and clearing decision
+       registered at the end of the cycle
    * - W+2
      - command crosses to the slices and is registered at the slice
        boundary, and a clearing write clears its scoreboard bit and the
@@ -269,8 +270,8 @@ cycle in which an operation is taken reads the bit before that operation's
 pass sets it, so it stays an initialization write.
 
 The decision and the row are registered at the end of W+1. We do not clear
-in W+1 because the lookup of the ALU write's row comes from the south edge
-and leaves no time for the clears behind it. In W+2 the clearing write
+in W+1 because the 512-row lookup of the write's row leaves no time for the
+clears behind it. In W+2 the clearing write
 clears the bit at the end of the cycle, and clears ``expect`` of every
 source of that row in the arbitrate register and in the entries, including
 a pass that enters either of them in that cycle. Every lookup in W+2
@@ -351,16 +352,60 @@ allowed.
 Write arbitration
 ~~~~~~~~~~~~~~~~~
 
-The ALU write always takes its bank. The memory return holding stage is
-two deep. Its head is granted when the ALU write in the same cycle is in
-another bank or absent, and the granted return's data is loaded into the
-memory bus register that drives the slices. An ALU write in W+1 clears
-the lanes of its own mask in a held return to the same row.
+The ALU write always takes its bank. Its port register holds the physical
+row rather than the register name, so the scoreboard lookup and the row
+compares of W+1 start from a flop. The memory return holding stage is two
+deep. Its head is granted when the ALU write in the same cycle is in
+another bank or absent, and the granted return's data and mask are loaded
+into the memory bus register that drives the slices.
 
 ``mem_wr_ready`` is registered. It is high when at most one return will be
 held after this edge, outside reset, and low while the BIST controller's
 ``bist_mem_block`` is high (from the point in a drain at which no row is
 pending, to the end of the run).
+
+Taking a return
+^^^^^^^^^^^^^^^
+
+Because ``mem_wr_valid`` arrives late in the cycle from the east edge, it
+only gates decisions made a cycle earlier. The slot that takes the next
+return is registered in ``take_slot``, one bit per slot: the head slot when
+it will be empty, otherwise the other one, and neither while
+``mem_wr_ready`` will be low. The take of a slot is then ``mem_wr_valid``
+ANDed with its ``take_slot`` bit, and it sets the slot's valid bit and new
+bit. The slot's clock gate opens on ``take_slot`` alone, because
+``mem_wr_valid`` arrives too late for a clock gate enable. An open slot
+therefore loads the port fields in every cycle, whether or not a return
+comes, and nothing reads them while the slot stays empty. This costs the
+clock power of one slot's fields while the port is idle.
+
+The next values of ``take_slot`` and ``ready_q`` depend on whether a return
+is taken in this cycle. Both versions are computed from the held returns
+and the grant, and ``mem_wr_valid`` selects one of them at the register
+input. For example, with one return held and not granted, ``ready_q`` stays
+high when nothing is offered and falls when a return is taken, exactly as
+if it were computed from the slots after the edge.
+
+Lanes of later ALU writes
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An ALU write in W+1 removes the lanes of its own mask from a held return to
+the same row. Each slot keeps a kill mask for this. The row match of the
+slot is registered at the end of W+1, with a copy of the ALU mask beside
+it, and those lanes join the kill mask at the end of W+2. During W+2 they
+are also removed from the slot's outgoing mask, so the mask that a grant
+loads is the same as if the kill mask had been written in W+1:
+
+- A return is never granted in the cycle of its match, because the ALU
+  write is then in its bank.
+- A return granted in the next cycle loses the registered lanes through
+  the outgoing mask.
+- A return granted later finds them in the kill mask.
+
+A slot only takes a return while it is empty, and the kill mask is cleared
+in every cycle in which its slot is empty. The mask is therefore zero when
+a return is loaded. Because a match needs its slot to be valid, a match
+registered for one return never reaches the next return in the same slot.
 
 Output control
 ~~~~~~~~~~~~~~

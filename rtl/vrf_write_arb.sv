@@ -1,8 +1,8 @@
 // Write arbitration for the ALU result and the memory return. Both are registered at the
-// port in cycle W and mapped to a bank in W+1, where the ALU write always takes its bank
-// and the oldest memory return takes its own if the ALU write is elsewhere. Returns that
-// lose wait in a two-deep holding stage and drop the lanes of any later ALU write to their
-// row, so that they never overwrite newer data when they land.
+// port in cycle W, the ALU write already mapped to its row, and meet in W+1, where the ALU
+// write always takes its bank and the oldest memory return takes its own if the ALU write
+// is elsewhere. Returns that lose wait in a two-deep holding stage and drop the lanes of any
+// later ALU write to their row, so that they never overwrite newer data when they land.
 module vrf_write_arb
   import vrf_pkg::*;
 #(
@@ -67,12 +67,11 @@ module vrf_write_arb
   output logic                            write_idle
 );
 
-  // ALU write, registered at the port
-  logic             alu_valid;
-  logic             alu_wave64;
-  logic             alu_half;
-  logic [8:0]       alu_reg;
-  logic [LANES-1:0] alu_mask;
+  // ALU write, registered at the port. The row is mapped ahead of the register so that the
+  // scoreboard lookup in W+1 starts from a flop.
+  logic                 alu_valid;
+  logic [PHYS_BITS-1:0] alu_row;
+  logic [LANES-1:0]     alu_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,19 +82,15 @@ module vrf_write_arb
   end
 
   always_ff @(posedge clk) begin
-    alu_wave64 <= alu_wr_wave64;
-    alu_half <= alu_wr_half;
-    alu_reg <= alu_wr_reg;
+    alu_row <= phys_row(alu_wr_wave64, alu_wr_half, alu_wr_reg);
     alu_mask <= alu_wr_mask;
   end
 
   // ALU write in the arbitration stage. It is dropped here rather than at the port so that
   // it can never meet a BIST command in the distribute stage.
-  logic                 alu_live;
-  logic [PHYS_BITS-1:0] alu_row;
+  logic alu_live;
 
   assign alu_live = alu_valid && !bist_active;
-  assign alu_row = phys_row(alu_wave64, alu_half, alu_reg);
   assign alu_wr_drop = alu_valid && bist_active;
 
   // Memory return holding stage: two slots, written straight from the port
@@ -106,30 +101,56 @@ module vrf_write_arb
   logic [1:0][ROW_BITS-1:0]  slot_data;
   logic                      head;
   logic                      ready_q;
+  logic [1:0]                take_slot;
 
   // Head arbitration against the ALU write
-  logic                 take;
-  logic                 tail;
   logic                 head_valid;
   logic [PHYS_BITS-1:0] head_row;
   logic                 grant;
 
-  assign take = mem_wr_valid && mem_wr_ready;
-  assign tail = slot_valid[head] ? !head : head;
   assign head_valid = slot_valid[head];
   assign head_row = slot_row[head];
   assign grant = head_valid
               && !bist_active
               && !(alu_live && (alu_row[PHYS_BITS-1 -: 2] == head_row[PHYS_BITS-1 -: 2]));
 
-  // Slot state
-  logic [1:0] slot_valid_next;
+  // Returns still held in the next cycle
+  logic [1:0] slot_stays;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot_stays
+    assign slot_stays[s] = slot_valid[s] && !(grant && (head == 1'(s)));
+  end
+
+  // The take. mem_wr_valid arrives late from the east edge, so the slot that takes the next
+  // return is registered a cycle ahead (take_slot, zero while mem_wr_ready is low) and
+  // mem_wr_valid only gates it. It has no reset term because every register behind it is
+  // either reset or behind a gate that opens in reset.
+  logic       take;
   logic [1:0] slot_take;
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot_state
-    assign slot_take[s] = take && (tail == 1'(s));
-    assign slot_valid_next[s] = slot_take[s] || (slot_valid[s] && !(grant && (head == 1'(s))));
-  end
+  assign take = mem_wr_valid && mem_wr_ready;
+  assign slot_take = take_slot & {2{mem_wr_valid}};
+
+  // Slot for the next return: the head if it is empty, else the other one, and none while
+  // both are full or BIST blocks returns
+  function automatic logic [1:0] open_slot(input logic [1:0] valid, input logic first,
+                                           input logic block);
+    logic tail;
+    tail = valid[first] ? !first : first;
+    if (&valid || block) begin
+      return 2'b00;
+    end
+    return tail ? 2'b10 : 2'b01;
+  endfunction
+
+  // Next take for either value of mem_wr_valid
+  logic       head_next;
+  logic [1:0] open_idle;
+  logic [1:0] open_taken;
+
+  assign head_next = head ^ grant;
+  assign open_idle = open_slot(slot_stays, head_next, bist_mem_block);
+  assign open_taken = open_slot(slot_stays | take_slot, head_next, bist_mem_block);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,33 +158,50 @@ module vrf_write_arb
       slot_new <= 2'b00;
       head <= 1'b0;
       ready_q <= 1'b1;
+      take_slot <= 2'b01;
     end else begin
-      slot_valid <= slot_valid_next;
+      slot_valid <= slot_stays | slot_take;
       slot_new <= slot_take;
-      if (grant) begin
-        head <= !head;
+      head <= head_next;
+      if (mem_wr_valid) begin
+        ready_q <= |open_taken;
+        take_slot <= open_taken;
+      end else begin
+        ready_q <= |open_idle;
+        take_slot <= open_idle;
       end
-      ready_q <= !(&slot_valid_next) && !bist_mem_block;
     end
   end
 
   assign mem_wr_ready = ready_q && rst_n;
 
-  // Slot fields; the kill mask collects the lanes of later ALU writes to the row
+  // ALU mask of the cycle before, for the lanes killed late
+  logic [LANES-1:0] alu_mask_late;
+
+  always_ff @(posedge clk) begin
+    alu_mask_late <= alu_mask;
+  end
+
+  // Slot fields. The kill mask collects the lanes of later ALU writes to the row.
   for (genvar s = 0; s < 2; s++) begin : g_slot
 
     logic                 slot_clk;
     logic                 alu_same_row;
+    logic                 hit_late;
     logic                 wave64;
     logic                 half;
     logic [8:0]           name;
     logic [LANES-1:0]     mask;
     logic [ROW_BITS-1:0]  data;
     logic [LANES-1:0]     kill;
+    logic [LANES-1:0]     kill_late;
 
+    // The open slot's clock runs whether or not a return comes, because mem_wr_valid
+    // arrives too late for a clock-gate enable behind the tree. A cycle without a return
+    // loads fields that nothing reads, since the slot stays empty.
     vrf_clock_gate u_gate (
       .clk     (clk),
-      .en      (slot_take[s] || !rst_n),
+      .en      (take_slot[s] || !rst_n),
       .test_en (test_mode),
       .gclk    (slot_clk)
     );
@@ -176,19 +214,28 @@ module vrf_write_arb
       data <= mem_wr_data;
     end
 
+    // The row hit is registered and its lanes join kill a cycle later. Until then they are
+    // removed from the outgoing mask too, so that a grant in the next cycle drops them.
     assign alu_same_row = alu_live && slot_valid[s] && (alu_row == slot_row[s]);
 
     always_ff @(posedge clk) begin
-      if (slot_take[s]) begin
+      hit_late <= alu_same_row;
+    end
+
+    assign kill_late = alu_mask_late & {LANES{hit_late}};
+
+    // Cleared while the slot is empty, so it is zero when a return is loaded
+    always_ff @(posedge clk) begin
+      if (!slot_valid[s]) begin
         kill <= '0;
-      end else if (alu_same_row) begin
-        kill <= kill | alu_mask;
+      end else begin
+        kill <= kill | kill_late;
       end
     end
 
     assign slot_row[s] = phys_row(wave64, half, name);
     assign slot_data[s] = data;
-    assign slot_mask[s] = mask & ~kill;
+    assign slot_mask[s] = mask & ~(kill | kill_late);
 
   end
 
@@ -230,13 +277,6 @@ module vrf_write_arb
   assign write_row[0] = alu_row;
   assign write_valid[1] = |(slot_new & slot_valid);
   assign write_row[1] = slot_row[new_slot];
-
-  // Returns still held in the next cycle
-  logic [1:0] slot_stays;
-
-  for (genvar s = 0; s < 2; s++) begin : g_slot_stays
-    assign slot_stays[s] = slot_valid[s] && !(grant && (head == 1'(s)));
-  end
 
   // Row compares: the arbitrate pass sees held returns only, because a return new in this
   // stage was taken after the pass's operation and either value is then allowed.

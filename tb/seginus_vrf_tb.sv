@@ -303,6 +303,8 @@ module seginus_vrf_tb;
   bit ready_history [16];
   longint ready_history_cycle [16];
   longint mem_check_off_until;
+  longint mem_take_last;
+  longint mem_take_before;
   bit mem_check_hold;
   int mem_low_streak;
   int mem_low_limit;
@@ -835,6 +837,8 @@ module seginus_vrf_tb;
       end
       if (mem_offer && s_mem_ready) begin
         void'(model.take_write(PORT_MEM, mem_cur.wave64, mem_cur.half, mem_cur.name, mem_cur.mask, mem_cur.data));
+        mem_take_before = mem_take_last;
+        mem_take_last = cycle;
         if (mem_cur.result) begin
           result_of_tag[mem_cur.tag] = cycle;
         end
@@ -1374,6 +1378,28 @@ module seginus_vrf_tb;
     wait_idle(200);
   endtask
 
+  // ALU write to a held return's row as the last of an ALU stream to its bank, so that the
+  // return lands at the very next edge and must still drop the ALU's lanes
+  task automatic held_return_released(bit same_cycle);
+    bit [8:0] row;
+    bit [8:0] a;
+    bit [8:0] b;
+    bit [8:0] c;
+    longint start;
+    wait_idle(1000);
+    row = make_row(2'd3, 7'(same_cycle ? 59 : 58));
+    start = cycle + 4;
+    for (int i = 0; i < 6; i++) begin
+      queue_init(PORT_ALU, make_row(2'd3, 7'(80 + i)), '1, start + i);
+    end
+    queue_init(PORT_MEM, row, '1, same_cycle ? start + 6 : start + 1);
+    queue_init(PORT_ALU, row, partial_mask(), start + 6);
+    wait_idle(1000);
+    clean_sources(3, a, b, c);
+    read_rows(row, a, b);
+    wait_idle(200);
+  endtask
+
   task automatic run_landing();
     init_all_rows();
     mem_low_limit = 100;
@@ -1403,6 +1429,8 @@ module seginus_vrf_tb;
     end
     held_initialization(1'b0);
     held_initialization(1'b1);
+    held_return_released(1'b0);
+    held_return_released(1'b1);
 
     // Zero-mask results under load
     mask_zero_pct = 100;
@@ -1600,6 +1628,7 @@ module seginus_vrf_tb;
     core_reset_release();
     released = cycle;
     queue_init(PORT_ALU, first_rows[1], '1, released + 2);
+    queue_init(PORT_MEM, first_rows[2], partial_mask(), released);
     fork
       begin
         apb_transfer(1'b0, ADDR_BIST_STATUS, 32'h0, rdata, error, aborted, cycles);
@@ -1610,6 +1639,8 @@ module seginus_vrf_tb;
     step(12);
     check(take_of_tag.exists(first_op) && take_of_tag[first_op] == released + 2,
           "operation offered through the reset not taken at the first edge after iss_ready rose");
+    check(mem_take_before == released + 2 && mem_take_last == released + 3,
+          "two returns offered from the release, with none held, not taken at the first two edges");
     wait_idle(500);
     read_rows(kept_row, load_row, first_rows[0]);
     read_rows(first_rows[1], first_rows[2], kept_row);

@@ -78,7 +78,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/guide_release.tcl
 # Clock tree and repair: port budgets are read again once the tree is built. The slices'
 # clock pins are sinks with the latency that their views carry. LVT buffers, as in the
 # slice, and no non-default rule on the root, since repair after the tree stops on it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+# Gated and free branches keep the same number of levels, so that their arrivals move
+# together between corners: without that, hold repair at FF ran out of buffers (9,000).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -balance_levels \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -1,5 +1,5 @@
 # Top chains after global placement: chain 16 through the core_clk flops and chain 17
-# through the apb_clk flops, each in location order, so chains never mix the clocks.
+# through the apb_clk flops, so chains never mix the clocks.
 # SDFH drives QN only and every stage inverts. The order and parity of each chain go to
 # scan_chains_top.txt for the shift simulation.
 
@@ -101,14 +101,31 @@ foreach inst [$block getInsts] {
 set report [open $::env(RESULTS_DIR)/scan_chains_top.txt w]
 set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 foreach {chain port} {16 clk 17 pclk} {
-  # Down the west half and back up the east half, so that both ends lie by the north pins
-  set members [lsort -real -index 0 [lmap inst [dict get $domains $port] {list [lindex [scan_center $inst] 0] $inst}]]
-  set members [lmap item $members {lindex $item 1}]
+  # The flops of one clock gate stay together, since each gated branch of the tree
+  # arrives at its own time and every hop between branches needs hold buffers. The
+  # branches follow each other from west to east, each in rows of alternating direction.
+  set members [dict get $domains $port]
   if {![llength $members]} {
     utl::error FLW 741 "no scan flops on $port for chain $chain"
   }
-  set half [expr {[llength $members] / 2}]
-  set order [concat [scan_snake [lrange $members 0 [expr {$half - 1}]] 1] [scan_snake [lrange $members $half end] 0]]
+  set branches [dict create]
+  foreach inst $members {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net insts} $branches {
+    set sum 0.0
+    foreach inst $insts {
+      set sum [expr {$sum + [lindex [scan_center $inst] 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $insts]}] $insts]
+  }
+  set order {}
+  set going_south 1
+  foreach item [lsort -real -index 0 $keyed] {
+    set order [concat $order [scan_snake [lindex $item 1] $going_south]]
+    set going_south [expr {!$going_south}]
+  }
 
   # A synchronizer's first stage must not end a chain, so it trades places with the
   # nearest earlier stage that is not one.

@@ -46,44 +46,6 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Registers that the tree builder hung on a branch net, above the leaves, move to the
-# nearest leaf buffer driven from that net. One such register saw 100 ps of clock slew at
-# TT and the earliest arrival of the slice.
-foreach net $tree_nets {
-  set branch_leaves {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[lsearch -exact $leaves $inst] >= 0} {
-      lappend branch_leaves $inst
-    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-      lappend registers $iterm
-    }
-  }
-  if {![llength $branch_leaves]} {
-    continue
-  }
-  foreach clock_pin $registers {
-    lassign [center [[$clock_pin getInst] getBBox]] x y
-    set nearest ""
-    set best_distance inf
-    foreach leaf $branch_leaves {
-      lassign [center [$leaf getBBox]] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set nearest $leaf
-      }
-    }
-    $clock_pin disconnect
-    $clock_pin connect [[$nearest findITerm Y] getNet]
-    utl::info FLW 745 "[[$clock_pin getInst] getName] moved from [$net getName] to [$nearest getName]"
-  }
-}
-
 set macro_buffers {}
 set halo [expr {round(($::env(SLICE_MACRO_KEEPOUT) + 0.5) * $dbu)}]
 foreach inst [$block getInsts] {
