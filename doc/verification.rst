@@ -41,8 +41,10 @@ collector entries.
    * - ``test=landing``
      - a consumer taken 6 cycles before to 3 cycles after its producer's
        result, from both ports with full, partial and zero masks, wave32 and
-       wave64, and a held initialization return to a row that becomes an ALU
-       destination, in the same cycle too
+       wave64, a held initialization return to a row that becomes an ALU
+       destination, in the same cycle too, and a held return released when an
+       ALU stream to its bank ends with a write to its row, for an older
+       return and for one taken in the same cycle
    * - ``test=bank_pressure``
      - a steady ALU result stream to one bank with returns that must land
        within 48 cycles, and 1,000 cycles of both ports in one bank, every
@@ -54,7 +56,8 @@ collector entries.
      - ``rst_n`` asserted between edges with every port valid and a BIST start
        in flight, an outstanding load discarded, ALU writes dropped in reset,
        an APB access in reset ending with ``apb_pslverr``, transfers in the
-       first cycle after release, a shortest reset
+       first cycle after release (two returns taken at the first two edges), a
+       shortest reset
    * - ``test=bist_apb``
      - the register map, unmapped addresses, BIST started with results owed
        and a pass waiting (draining, running, done), ``ALU_DROP``, a second
@@ -91,20 +94,20 @@ Figures
      - every run with eligible passes
 
 These come from the signoff bench check of ``signoff/seginus_vrf.toml``
-in the CI run at commit db58ce7.
+in the CI run at commit 69fae74.
 
 Coverage and mutants
 --------------------
 
-Line coverage is 98.7% and branch coverage 97.6%, measured by signoff in
-the CI run at commit db58ce7. The lines
+Line coverage is 98.8% and branch coverage 97.6%, measured by signoff in
+the CI run at commit 69fae74. The lines
 not reached are the APB state machine's branch for an access that meets a
 core reset while its request is already up, the BIST controller's default
 state, and the test bypass of the reset synchronizer, which the bench
 holds off.
 
-The mutant check catches 26 of 30 mutants over all modules and 16 of 20
-in control logic. These survive:
+The mutant check catches 27 of 30 mutants over all modules and 16 of 20
+in control logic (CI run at commit 69fae74). These survive:
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +120,7 @@ in control logic. These survive:
    * - ``vrf_apb_regs`` access fields loaded while the request is up
      - The APB master holds the fields stable until ``apb_pready``, so only a
        protocol violation would show it.
-   * - Reset terms of clock gate enables in ``vrf_write_arb``, ``vrf_slice``,
+   * - Reset terms of clock gate enables in ``vrf_slice``,
        ``vrf_collect_ctl`` and ``vrf_scoreboard``
      - The gates open in reset so that synchronously reset registers behind
        them see the reset. Where the registers behind a gate have no reset,
@@ -126,6 +129,17 @@ in control logic. These survive:
      - The planted stuck-at-0 cell fails on an early read of the March, long
        before the result is sampled. A fault seen only by the last reads
        would catch it.
+
+The slice's own sign-off configuration runs the same ten runs with the
+slice instances as its design. There, coverage of the slice's RTL is 100% of
+lines and branches, and 27 of 30 mutants and 15 of 20 control mutants are
+caught (signoff run on slice-route-2 at commit 9d416ee). The survivors are
+the scan enable of one collector clock gate, which only shift uses, the
+ALU-over-memory precedence of one collector lane when both capture in one
+cycle, and reset terms: the reset value of a BIST fail bit and of a bypass
+bit, and the reset terms of load and clock-gate enables, where the registers
+behind them are reset anyway or hold values that nothing reads before they
+are written.
 
 Scan shift
 ----------

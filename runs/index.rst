@@ -85,3 +85,47 @@ area is the die. Records of each run are beside this file.
      - not run
      - 549.5 x 222.5 um (run 6)
      - ``top_place.rst``
+   * - slice-route-2
+     - 9d416ee
+     - ``vrf_slice``
+     - routed, GDS, whole signoff run (recorded)
+     - +6.3 in signoff
+     - 0
+     - +3.7 in signoff (FF)
+     - 0
+     - 0, and 0 router violations
+     - 9,070 die, 5,324 um2 cells and macros (59.6%), 23,483 instances
+     - ``vrf_slice_route_2.rst``
+   * - slice-route-3
+     - 2c9d993
+     - ``vrf_slice``
+     - routed (trial, not kept)
+     - -34.8 in the flow's final report
+     - -72.8 ps
+     - +5.7
+     - 0
+     - not run
+     - as slice-route-2
+     - ``vrf_slice_route_2.rst``
+   * - top-place-7, top-cts-7
+     - 2c9d993 with the write arbitration change
+     - ``seginus_vrf``
+     - placement, clock tree (failed)
+     - -27.8 placed (register paths, ideal clocks), -185 after the tree
+     - 
+     - repair stopped at 8,951 hold buffers
+     - not routed
+     - not run
+     - 549.5 x 222.5 um
+     - ``top_route.rst``
+   * - top-place-8, top-cts-8, top-grt-8
+     - 9d416ee
+     - ``seginus_vrf``
+     - global route
+     - -49.4 placed (register paths, ideal clocks), -67.1 on ``scan_out[16]``; -29.9 at global route
+     - -0.47 ns at global route
+     - +10.0 after 3,483 and 673 hold buffers
+     - 0
+     - not run
+     - 549.5 x 222.5 um
+     - ``top_route.rst``

@@ -119,3 +119,44 @@ The next RTL steps are a registered copy of ``head`` for each slice's part
 of the memory bus, the row match of a held return registered before its
 lanes are killed, the scoreboard set applied a cycle after the sequence
 stage, and a reset gating of ``apb_pready`` that the SDC can time.
+
+Runs 7 and 8: the write arbitration retimed
+-------------------------------------------
+
+The placed timing of run 6 was read again after legal placement. With
+``test_mode`` free, the flow timed the reset bypass of the synchronizers as
+a core input into every reset and into the gated ready and valid outputs
+(-620 ps at ``opnd_valid``), and the stock metrics report spun on it. The
+flow's SDC now holds ``test_mode`` at 0, as every sign-off mode does, and
+gives the ``scan_en`` tree the whole period. With that, the worst paths were
+all in the write arbitration, from ``mem_wr_valid`` 550 ps into the cycle::
+
+    u_write_arb.g_slot[0].kill[11]/D         -151.9 (the take cleared kill)
+    u_write_arb.g_slot[0].u_gate.u_icg/ENA   -137.4
+    u_write_arb.slot_valid[1]/D              -117.1
+    u_write_arb.ready_q/D                    -113.3
+    u_scoreboard.clear_valid[0]/D             -61.3 (row mapping, then the lookup)
+
+The RTL fix (commit 9d416ee) registers the slot that takes the next return
+a cycle ahead, opens the slot clock gates from that register, clears
+``kill`` while its slot is empty and applies an ALU row hit a cycle later,
+and registers the ALU write's physical row at the port. The placed timing
+of run 8, at SS with ideal clocks after legal placement and before timing
+repair, read with the flow's constraints::
+
+    worst slack max -67.08
+    scan_out[16] (output)                     -67.1 (end of the core chain)
+    u_scoreboard.clear_valid[0]/D             -49.4
+    u_scoreboard.g_group[*].bits[*]/D         -30.4 (176 endpoints)
+    u_write_arb.g_slot[*].mask[*]/D           -14.6
+
+Every register path is within the 50 ps of the placement target. The one
+path beyond it is the last stage of the core scan chain to its output pin,
+which the chain order by clock gate (see ``top_route.rst``) left 300 um from
+the pin. The clock tree step's repair buffers it.
+
+A trial that packed the 2,112 memory-return data and mask registers at the
+east end of the band, by their pins, gave -11.6 ps on register paths and
+-45 ps on ``scan_out[16]`` at the same point, but moved the worst path after
+the tree to the clock gate enables of the scoreboard (-127 ps before repair).
+It was stopped for time and is not in the flow.
