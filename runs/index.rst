@@ -129,3 +129,14 @@ area is the die. Records of each run are beside this file.
      - not run
      - 549.5 x 222.5 um
      - ``top_route.rst``
+   * - top-route-8
+     - 9d416ee
+     - ``seginus_vrf``
+     - detailed routing (stopped by the kernel, out of memory)
+     - -29.9 at global route
+     - -0.47 ns at global route
+     - +10.0 at global route
+     - 0
+     - 53 router violations left in round 11
+     - 549.5 x 222.5 um
+     - ``top_route.rst``

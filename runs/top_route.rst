@@ -39,3 +39,31 @@ Three changes followed (commit 9d416ee):
 The second tree (top-cts-8) needed 67 delay buffers and 3,483 hold buffers,
 and setup repair left -71 ps on the memory return data registers, which take
 ``mem_wr_data`` 550 ps into the cycle and lie spread along the band.
+
+Global and detailed routing (run 8)
+-----------------------------------
+
+Global routing had no overflow after seven extra rounds (743,325 um, M2 at
+29%, M4 at 25%, M7 at 0.7%). Repair on the global routes took 47 minutes:
+setup went from -75.8 to -29.9 ps (187 endpoints, -0.47 ns in all), still
+on the memory return mask and data registers, and hold met its 10 ps margin
+after 673 more buffers::
+
+    final |     691 |    1461 |      360 |      5 |    15 |    +0.0% |  -29.942 |   -16422.0 |     -473.6 |    187 | u_write_arb.g_slot\[1\].mask\[4\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 673 hold buffers.
+
+Detailed routing on seven threads did not finish. Its violation counts fell
+over eleven rounds (20,241, 5,452, 4,687, 420, 160, 77, 56, 54, 53, 53,
+53), and in the eleventh, a stubborn-tiles round, the router grew from 9 to
+28 GB and the kernel stopped it, since the machine has 48 GB and other runs
+were going::
+
+    Out of memory: Killed process 22134 (openroad.bin) total-vm:28333072kB, anon-rss:27828944kB
+    Command terminated by signal 9
+    Elapsed time: 1:25:50[h:]min:sec.
+
+No routed database was written, so the top has no GDS, sign-off run, flat
+timing or scan simulation of its final netlist yet. The next run should
+cap the router's rounds (``DETAILED_ROUTE_END_ITERATION``) so that the
+database is written with its last few violations, clear those by a scripted
+ECO on the routed database, and run the router alone on the machine.

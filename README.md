@@ -9,10 +9,12 @@ macros each, 64 in all) under a top level (`seginus_vrf`).
 
 ![Top level](runs/images/seginus_vrf_place.png)
 
-The block is **not signed off**. The slice is routed with a recorded whole `signoff`
-run that passes every check but one clock slew. The top is placed and
-globally routed with the final RTL; its detailed routing, sign-off and the
-flat timing across the hierarchy are in progress.
+The block is **not signed off**. The slice is routed with a recorded whole
+`signoff` run that passes every check but one clock slew. The top is placed,
+has its clock tree and is globally routed with the final RTL; its detailed
+routing was stopped by the kernel for lack of memory in the router's
+eleventh round (`runs/top_route.rst`), so the top has no GDS and no
+sign-off run yet.
 
 ## Targets
 
@@ -57,17 +59,22 @@ Closed: the interface specification, the reference model and the
 self-checking testbench; the RTL of both levels with the bench passing and
 the three bench goals met; coverage and mutants above their bars at both
 levels; the slice routed to GDS with a whole `signoff` run that passes
-every check but one clock slew; the top's placement timing with the final
-RTL; the project's own checks (flat timing, whole-domain clock, SLVT share,
+every check but one clock slew; the top's register paths at placement
+with the final RTL; the project's own checks (flat timing, whole-domain clock, SLVT share,
 counts, slice fit, scan shift of both levels, four-state reset), each seen
 to fail on a bad input; `make signoff`.
 
 Open, each listed in `signoff/pending` with its figure: the top's detailed
-routing, its whole `signoff` run and the flat timing and whole-domain
-clock checks on it; the slice's one clock slew; the slice's clock
-insertion against its plan share (330 ps against 250 ps, while the
-whole-domain limit of 600 ps is what the specification sets); a placement
-at the outline derived at RTL freeze is the one already used.
+routing (53 router violations left when the router was stopped at 28 GB),
+and with it the top's GDS, its whole `signoff` run, the flat timing and
+whole-domain clock checks, the top's IR maps and the scan shift of its
+final netlist; setup at global route (-29.9 ps on the memory return
+registers); the scan-out port of the top's core chain at placement
+(-67.1 ps, beyond the -50 ps placement target, while every register path
+meets it); the slice's one clock slew; the slice's clock insertion against
+its plan share (330 ps against 250 ps; the specification's limit is 600 ps
+over the whole domain); the top's instance count, 16.5% above the
+specification's estimate, 13,252 of its 43,954 instances being taps.
 
 ## Using the repository
 
