@@ -155,7 +155,7 @@ fails. Lengths and parities come from the chain reports of the stitch. The
 run prints ``SCAN PASS``, or ``SCAN FAIL`` with the chain and the bit.
 ``make scan-top-bad`` bypasses the middle stage of chain 17 in a copy of
 the netlist and passes only when the simulation fails. The top is not
-routed yet, so the run below used its placed netlist (``make
+routed yet, so the run below used its placed netlist of top-place-6 (``make
 netlist-top-place``, then ``TOP_SCAN_NETLIST=build/scan_top/3_place.v``)
 with the routed slice. It takes about six and a half minutes, nearly all
 of it in building the Verilator model.
@@ -183,6 +183,10 @@ of it in building the Verilator model.
      - 74
      - true
      - pass
+
+``make scan-slice`` simulates the slice's two chains alone in the same
+way. On the final netlist of slice-route-2 both chains of 1,328 stages
+pass.
 
 The netlists are simulated without delays, so hold along the chains is
 left to the shift mode's timing checks, and capture is not simulated.

@@ -60,9 +60,15 @@ self-checking testbench; the RTL of both levels with the bench passing and
 the three bench goals met; coverage and mutants above their bars at both
 levels; the slice routed to GDS with a whole `signoff` run that passes
 every check but one clock slew; the top's register paths at placement
-with the final RTL; the project's own checks (flat timing, whole-domain clock, SLVT share,
-counts, slice fit, scan shift of both levels, four-state reset), each seen
-to fail on a bad input; `make signoff`.
+with the final RTL; the project's SLVT share, count and slice fit checks,
+the scan shift simulation of the slice's final netlist and of the top's
+placed one, and the four-state reset check, each seen to fail on a bad
+input.
+
+Written but not yet run on a routed top: the flat timing across the
+hierarchy and the whole-domain clock check (both run end to end on the
+placed top's estimate and fail there, as they should on an unbuilt tree),
+the top's IR maps, and `make signoff`, which has not run end to end.
 
 Open, each listed in `signoff/pending` with its figure: the top's detailed
 routing (53 router violations left when the router was stopped at 28 GB),
