@@ -4,7 +4,8 @@ TOP_CONFIG := $(PROJECT_DIR)/flow/seginus_vrf/config.mk
 TOP_WORK := $(BUILD_DIR)/seginus_vrf
 TOP_VARIANT ?= base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/seginus_vrf/$(TOP_VARIANT)
-TOP_CORES ?= 4
+# Global placement repeats only at a fixed thread count: six, as in run 8
+TOP_CORES ?= 6
 TOP_SLICE_VIEWS ?= $(BUILD_DIR)/vrf_slice/abstract
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
 	NUM_CORES=$(TOP_CORES) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
@@ -20,6 +21,15 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(TOP_ORFS) place
 
+# Placed timing before repair: the flow's constraints, ideal clocks, placement parasitics
+.PHONY: placed-timing-top
+placed-timing-top: place-top
+	echo "source $(PROJECT_DIR)/flow/seginus_vrf/placed_timing.tcl" | \
+	  $(TOP_ORFS) GUI_TIMING=0 open_place > $(TOP_WORK)/placed_timing_$(TOP_VARIANT).log 2>&1
+	grep -A 2 "PLACED TIMING" $(TOP_WORK)/placed_timing_$(TOP_VARIANT).log
+	grep "^scan_out.*(output)" $(TOP_WORK)/placed_timing_$(TOP_VARIANT).log
+	grep -m 1 -B 2 "slack (" $(TOP_WORK)/placed_timing_$(TOP_VARIANT).log | tail -n 3
+
 # After placement: each stage keeps its database, so a run restarts from the stage that
 # changed
 .PHONY: cts-top grt-top route-top final-top
@@ -29,8 +39,10 @@ cts-top: place-top
 grt-top: cts-top
 	$(TOP_ORFS) grt
 
+# Detailed routing runs alone on the machine at a pinned thread count, so that it repeats
+TOP_ROUTE_CORES ?= 10
 route-top: grt-top
-	$(TOP_ORFS) route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 final-top: route-top
 	$(TOP_ORFS) finish

@@ -23,6 +23,11 @@ SLICE_ROUTE_INPUTS := $(SLICE_DIR)/route.mk flow/common/connect_supplies.tcl
 SLICE_FINAL_INPUTS := $(SLICE_DIR)/final.mk $(SLICE_DIR)/final_report.tcl
 stage_cache = scripts/stage_cache.py
 
+# Placement and routing repeat only at a fixed thread count: the recorded slice
+# (slice-route-2) was placed on six threads and built from the tree onwards on eight.
+SLICE_PLACE_CORES := 6
+SLICE_ROUTE_CORES := 8
+
 .PHONY: synth-slice floorplan-slice place-slice
 synth-slice: platform macro-views
 	@$(stage_cache) restore $(SLICE_WORK) synth $(SLICE_SYNTH_INPUTS) || $(SLICE_ORFS) clean_synth
@@ -36,7 +41,7 @@ floorplan-slice: synth-slice
 
 place-slice: floorplan-slice
 	@$(stage_cache) restore $(SLICE_WORK) place $(SLICE_PLACE_INPUTS) || $(SLICE_ORFS) clean_place
-	$(SLICE_ORFS) place
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_PLACE_CORES) place
 	@$(stage_cache) save $(SLICE_WORK) place $(SLICE_PLACE_INPUTS)
 
 # After placement. Global routing is a stage of its own, so that the tree and the routing
@@ -44,23 +49,23 @@ place-slice: floorplan-slice
 .PHONY: cts-slice grt-slice route-slice final-slice
 cts-slice: place-slice
 	@$(stage_cache) restore $(SLICE_WORK) cts $(SLICE_CTS_INPUTS) || $(SLICE_ORFS) clean_cts
-	$(SLICE_ORFS) cts
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) cts
 	@$(stage_cache) save $(SLICE_WORK) cts $(SLICE_CTS_INPUTS)
 
 grt-slice: cts-slice
 	@$(stage_cache) restore $(SLICE_WORK) grt $(SLICE_GRT_INPUTS) || $(SLICE_ORFS) clean_route
-	$(SLICE_ORFS) grt
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) grt
 	@$(stage_cache) save $(SLICE_WORK) grt $(SLICE_GRT_INPUTS)
 
 route-slice: grt-slice
 	@$(stage_cache) restore $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS) || \
 	  rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_route.*
-	$(SLICE_ORFS) route
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) route
 	@$(stage_cache) save $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS)
 
 final-slice: route-slice
 	@$(stage_cache) restore $(SLICE_WORK) final $(SLICE_FINAL_INPUTS) || $(SLICE_ORFS) clean_finish
-	$(SLICE_ORFS) finish
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) finish
 	@$(stage_cache) save $(SLICE_WORK) final $(SLICE_FINAL_INPUTS)
 
 # Any OpenROAD script in the slice's flow settings, such as a report:

@@ -28,7 +28,8 @@ step slice_flow make --no-print-directory abstract-slice NUM_CORES="$cores"
 step slice_signoff signoff run signoff/vrf_slice.toml -j "$cores"
 
 # Top to GDS over the routed slice
-step top_flow make --no-print-directory final-top TOP_CORES="$cores"
+# The top runs at its own pinned thread counts (flow/seginus_vrf.mk)
+step top_flow make --no-print-directory final-top
 step top_signoff signoff run signoff/seginus_vrf.toml -j "$cores"
 
 # The project's own checks, and each seen to fail on its bad input

@@ -93,6 +93,13 @@ export MAX_ROUTING_LAYER = M7
 export SLEW_MARGIN = 30
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/common/connect_supplies.tcl
+# The router's rounds are capped: in top-route-8 the last 53 misses, all signal wires
+# against the M3 landing of the grid's M2 to M7 via stacks, stayed through five rounds, and
+# the first stubborn-tiles round grew the router from 9 to 28 GB. Grid vias that still
+# break spacing on M3 at the end are removed, which leaves the rail joined by the stacks
+# either side of it.
+export DETAILED_ROUTE_END_ITERATION = 11
+export REPAIR_PDN_VIA_LAYER = M3
 
 # GDS: the slices' own layout, and the register files have none
 export ADDITIONAL_GDS = $(SLICE_GDS)

@@ -13,6 +13,16 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Centre of a port's first pin
+proc scan_bterm_center {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  utl::error FLW 744 "port [$bterm getName] has no pin shape to end a chain at"
+}
+
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc scan_clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -120,9 +130,25 @@ foreach {chain port} {16 clk 17 pclk} {
     }
     lappend keyed [list [expr {$sum / [llength $insts]}] $insts]
   }
-  set order {}
-  set going_south 1
+  # Both scan pins of a chain sit together on the north edge, so the chain leaves its
+  # scan_in eastward over the branches east of the pins, returns once from the east end
+  # to the west end, and comes back eastward to end beside scan_out. The return is a
+  # register-to-register hop with a whole cycle, where the last stage to the port has only
+  # the port's budget. The last branch runs south to north, towards the pin.
+  lassign [scan_bterm_center [$block findBTerm "scan_out\[$chain\]"]] pin_x pin_y
+  set east_part {}
+  set west_part {}
   foreach item [lsort -real -index 0 $keyed] {
+    if {[lindex $item 0] >= $pin_x} {
+      lappend east_part $item
+    } else {
+      lappend west_part $item
+    }
+  }
+  set branch_order [concat $east_part $west_part]
+  set order {}
+  set going_south [expr {[llength $branch_order] % 2 == 0}]
+  foreach item $branch_order {
     set order [concat $order [scan_snake [lindex $item 1] $going_south]]
     set going_south [expr {!$going_south}]
   }
