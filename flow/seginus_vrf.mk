@@ -39,10 +39,20 @@ cts-top: place-top
 grt-top: cts-top
 	$(TOP_ORFS) grt
 
-# Detailed routing runs alone on the machine at a pinned thread count, so that it repeats
+# Detailed routing: ten threads, pinned, so that a run repeats
 TOP_ROUTE_CORES ?= 10
+# The violations that the router leaves are cleared by a scripted ECO on the routed
+# database (route_eco.tcl), once for each detailed route.
+TOP_ECO_DONE = $(TOP_RESULTS)/5_route_eco.done
 route-top: grt-top
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
+	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_DONE) ]; then \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_route_eco && \
+	  grep -q "FLW-07\(72\|78\)" $(TOP_WORK)/logs/asap7/seginus_vrf/$(TOP_VARIANT)/5_4_route_eco.log && \
+	  touch $(TOP_ECO_DONE); \
+	fi
+	test -f $(TOP_ECO_DONE)
 
 final-top: route-top
 	$(TOP_ORFS) finish

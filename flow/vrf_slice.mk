@@ -19,7 +19,8 @@ SLICE_PLACE_INPUTS := $(SLICE_DIR)/place.mk $(SLICE_DIR)/global_place.tcl \
 SLICE_CTS_INPUTS := $(SLICE_DIR)/cts.mk $(SLICE_DIR)/pre_cts.tcl $(SLICE_DIR)/post_cts.tcl \
 	constraints/vrf_slice.sdc
 SLICE_GRT_INPUTS := $(SLICE_DIR)/route.mk $(SLICE_DIR)/pre_global_route.tcl $(SLICE_DIR)/global_route.tcl
-SLICE_ROUTE_INPUTS := $(SLICE_DIR)/route.mk flow/common/connect_supplies.tcl
+SLICE_ROUTE_INPUTS := $(SLICE_DIR)/route.mk flow/common/connect_supplies.tcl \
+	$(SLICE_DIR)/clock_sink_eco.tcl flow/common/eco_route.tcl
 SLICE_FINAL_INPUTS := $(SLICE_DIR)/final.mk $(SLICE_DIR)/final_report.tcl
 stage_cache = scripts/stage_cache.py
 
@@ -61,6 +62,9 @@ route-slice: grt-slice
 	@$(stage_cache) restore $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS) || \
 	  rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_route.*
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) route
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(SLICE_DIR)/clock_sink_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_sink_eco
+	grep -q "FLW-076[14]" $(SLICE_WORK)/logs/asap7/vrf_slice/base/5_4_clock_sink_eco.log
 	@$(stage_cache) save $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS)
 
 final-slice: route-slice

@@ -1,0 +1,148 @@
+# Last routing violations of the top, cleared on the routed database.
+#
+# The detailed router stops after a fixed number of rounds (config.mk). What it leaves
+# are mostly signal wires against the M3 landings of the grid's M2 to M7 via stacks,
+# which no further round moved in top-route-8. For each violation left in the router's
+# report:
+#   - where a supply net is one side, the grid vias with a cut or landing on M3 that
+#     touch the marker are removed; the rail stays joined to the M7 straps by the stacks
+#     either side of it, and the signal wire is left as it is
+#   - where only signal nets are named, those nets lose their wires and the router
+#     routes them again, and must then report nothing
+# Each removed via is logged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_file $::env(REPORTS_DIR)/5_route_drc.rpt
+set layer_name $::env(REPAIR_PDN_VIA_LAYER)
+
+# Markers: type, sources and box of each
+set markers {}
+set file [open $report_file]
+set type ""
+set sources {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^violation type: (.*)$} $line -> type]} {
+    set sources {}
+  } elseif {[regexp {srcs: (.*)$} $line -> text]} {
+    set sources {}
+    foreach item $text {
+      if {[regexp {^net:(.*)$} $item -> name]} {
+        lappend sources $name
+      }
+    }
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+      $line -> x1 y1 x2 y2 layer]} {
+    lappend markers [list $type $sources [list $x1 $y1 $x2 $y2] $layer]
+  } elseif {[string trim $line] ne "" && ![string match "*violation type*" $line]} {
+    utl::error FLW 770 "unread line in $report_file: $line"
+  }
+}
+close $file
+utl::info FLW 771 "[llength $markers] violations in the router's report"
+if {![llength $markers]} {
+  utl::info FLW 772 "nothing to clear; database unchanged"
+  exit
+}
+
+proc eco_via_layers {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  if {$via eq "NULL"} {
+    return {}
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# Grid vias on the marker's layer, within one pitch of spacing of the marker
+set bloat [expr {int(0.05 * $dbu)}]
+set removed 0
+set signal_nets [dict create]
+foreach marker $markers {
+  lassign $marker type sources box layer
+  lassign $box x1 y1 x2 y2
+  set mx1 [expr {int(round($x1 * $dbu)) - $bloat}]
+  set my1 [expr {int(round($y1 * $dbu)) - $bloat}]
+  set mx2 [expr {int(round($x2 * $dbu)) + $bloat}]
+  set my2 [expr {int(round($y2 * $dbu)) + $bloat}]
+  set supplies {}
+  set signals {}
+  foreach name $sources {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 773 "net $name of a marker is not in the design"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend supplies $net
+    } else {
+      lappend signals $net
+    }
+  }
+  if {![llength $supplies]} {
+    foreach net $signals {
+      dict set signal_nets [$net getName] $net
+    }
+    continue
+  }
+  if {$layer ne $layer_name} {
+    utl::error FLW 774 "$type between $sources on $layer: grid vias are cleared on $layer_name only"
+  }
+  set found 0
+  foreach net $supplies {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        if {[lsearch -exact [eco_via_layers $sbox] $layer_name] < 0} {
+          continue
+        }
+        if {[$sbox xMax] < $mx1 || [$sbox xMin] > $mx2 || [$sbox yMax] < $my1 || [$sbox yMin] > $my2} {
+          continue
+        }
+        utl::info FLW 775 [format "removed %s via %s at (%.3f, %.3f) for %s" [$net getName] \
+          [eco_via_layers $sbox] [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}] \
+          [expr {([$sbox yMin] + [$sbox yMax]) / 2.0 / $dbu}] $type]
+        odb::dbSBox_destroy $sbox
+        incr removed
+        incr found
+      }
+    }
+  }
+  if {!$found} {
+    # The router's own repair may already have removed the via; its signal wire then
+    # stands alone and is routed again to be checked.
+    foreach net $signals {
+      dict set signal_nets [$net getName] $net
+    }
+  }
+}
+utl::info FLW 776 "$removed grid vias removed, [dict size $signal_nets] signal nets to route again"
+
+if {![dict size $signal_nets]} {
+  utl::info FLW 779 "every violation had a supply net on one side; no signal net is routed again"
+  source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  utl::info FLW 778 "routing ECO done; 5_route.odb rewritten"
+  exit
+}
+
+global_route -start_incremental
+dict for {name net} $signal_nets {
+  eco_rip $net
+}
+global_route -end_incremental
+set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+  -repair_pdn_vias $layer_name -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+if {$violations > 0} {
+  utl::error FLW 777 "$violations routing violations left after the routing ECO"
+}
+source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 778 "routing ECO clean; 5_route.odb rewritten"
