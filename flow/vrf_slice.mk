@@ -4,6 +4,7 @@ SLICE_DIR := $(PROJECT_DIR)/flow/vrf_slice
 SLICE_CONFIG := $(SLICE_DIR)/config.mk
 SLICE_WORK := $(BUILD_DIR)/vrf_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/vrf_slice/base
+SLICE_LOGS := $(SLICE_WORK)/logs/asap7/vrf_slice/base
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
 SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 
@@ -20,7 +21,7 @@ SLICE_CTS_INPUTS := $(SLICE_DIR)/cts.mk $(SLICE_DIR)/pre_cts.tcl $(SLICE_DIR)/po
 	constraints/vrf_slice.sdc
 SLICE_GRT_INPUTS := $(SLICE_DIR)/route.mk $(SLICE_DIR)/pre_global_route.tcl $(SLICE_DIR)/global_route.tcl
 SLICE_ROUTE_INPUTS := $(SLICE_DIR)/route.mk flow/common/connect_supplies.tcl \
-	$(SLICE_DIR)/clock_sink_eco.tcl flow/common/eco_route.tcl
+	$(SLICE_DIR)/clock_sink_eco.tcl flow/common/eco_route.tcl flow/common/eco_extract.tcl
 SLICE_FINAL_INPUTS := $(SLICE_DIR)/final.mk $(SLICE_DIR)/final_report.tcl
 stage_cache = scripts/stage_cache.py
 
@@ -62,9 +63,15 @@ route-slice: grt-slice
 	@$(stage_cache) restore $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS) || \
 	  rm -f $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_route.*
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) route
-	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run \
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run ECO_STEP=move \
 	  RUN_SCRIPT=$(SLICE_DIR)/clock_sink_eco.tcl RUN_LOG_NAME_STEM=5_4_clock_sink_eco
-	grep -q "FLW-076[14]" $(SLICE_WORK)/logs/asap7/vrf_slice/base/5_4_clock_sink_eco.log
+	grep -q "FLW-076[14]" $(SLICE_LOGS)/5_4_clock_sink_eco.log
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run ECO_SPEF=$(SLICE_RESULTS)/5_5_eco.spef \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+	grep -q "FLW-0790" $(SLICE_LOGS)/5_5_eco_extract.log
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run ECO_STEP=hold ECO_SPEF=$(SLICE_RESULTS)/5_5_eco.spef \
+	  RUN_SCRIPT=$(SLICE_DIR)/clock_sink_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
+	grep -q "FLW-076[89]" $(SLICE_LOGS)/5_6_eco_hold.log
 	@$(stage_cache) save $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS)
 
 final-slice: route-slice

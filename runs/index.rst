@@ -140,3 +140,14 @@ area is the die. Records of each run are beside this file.
      - 53 router violations left in round 11
      - 549.5 x 222.5 um
      - ``top_route.rst``
+   * - top-place-10
+     - 3eb9829
+     - ``seginus_vrf``
+     - legal placement (3_place), core chain ending beside its pin
+     - -35.7 placed (ideal clocks, before repair); ``scan_out[16]`` +229.4
+     - -974
+     - not timed before the tree
+     - not routed
+     - not run
+     - 549.5 x 222.5 um
+     - ``top_place.rst``

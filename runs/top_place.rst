@@ -160,3 +160,33 @@ east end of the band, by their pins, gave -11.6 ps on register paths and
 -45 ps on ``scan_out[16]`` at the same point, but moved the worst path after
 the tree to the clock gate enables of the scoreboard (-127 ps before repair).
 It was stopped for time and is not in the flow.
+
+Run 10: the core chain ends beside its pin
+------------------------------------------
+
+Both scan pins of the core chain sit together on the north edge, near the
+middle of the band, while the chain of run 8 ran from west to east and ended
+at the band's east end. The chain now leaves ``scan_in[16]`` eastward over the
+clock-gate branches east of the pins, returns once from the east end to the
+west end, and comes back eastward to end beside ``scan_out[16]``; its last
+branch runs south to north, towards the pin. The return is a register-to-register
+hop with the whole cycle, where the last stage to the port has only the port's
+budget. Branches still keep their flops together, so the hold picture of
+run 8 is unchanged.
+
+Placement repeats only at a fixed thread count, and the flow now pins the
+top's at six. Read by ``make placed-timing-top`` (commit 3eb9829, SS, the
+flow's constraints, ideal clocks, placement parasitics, after legal placement
+and before timing repair)::
+
+    top-place-8 (base, 9d416ee)     worst slack max -67.1   tns max -3090.0
+        scan_out[16] (output)        470.0  537.1  -67.1 (VIOLATED)
+    top-place-10 (3eb9829)          worst slack max -35.7   tns max -974.3
+        scan_out[16] (output)        470.0  240.6  229.4 (MET)
+        worst path: mem_wr_mask[6] (input) to u_write_arb.g_slot[0].mask[6]/D
+
+Every path of the placed top is now within the placement target of 50 ps.
+The register-path figures also moved (-49.4 to -35.7 ps): the global
+placement of run 10 differs from that of run 8, which had used the same
+thread count; the log shows a smaller area inflation by the routability
+loop (+9.6% against +28.7%), whose cause was not traced.

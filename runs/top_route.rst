@@ -67,3 +67,37 @@ timing or scan simulation of its final netlist yet. The next run should
 cap the router's rounds (``DETAILED_ROUTE_END_ITERATION``) so that the
 database is written with its last few violations, clear those by a scripted
 ECO on the routed database, and run the router alone on the machine.
+
+Detailed routing again (run 9, from top-grt-8)
+----------------------------------------------
+
+The global-route database of run 8 was routed again with the router's rounds
+capped (``DETAILED_ROUTE_END_ITERATION = 11``, rounds 0 to 11) and with the
+router's own repair of grid vias on M3 (``REPAIR_PDN_VIA_LAYER``), on ten
+threads with nothing else large running. The router gave the same counts as
+run 8 round for round (20,241, 5,452, 4,687, ... 53), so its result does not
+depend on the thread count. Round 11, the first stubborn-tiles round, took
+the count from 53 to 13 and the router's peak to 27.9 GB; it then removed
+five grid vias on M3 and wrote the database after 53 minutes::
+
+    [INFO DRT-0199]   Number of violations = 13.
+    Viol/Layer          M2     M3
+    Metal Spacing        0      7
+    Recheck              1      0
+    Short                0      5
+    Removed 5 pdn vias on layer M3
+    Elapsed time: 53:39.14[h:]min:sec. ... Peak memory: 28547472KB.
+
+Every violation left but the recheck marker lies between a signal wire and
+the M3 landing of one of the grid's M2 to M7 via stacks in the band. The
+scripted ECO on the routed database (``flow/seginus_vrf/route_eco.tcl``,
+run by ``make route-top`` once after each detailed route) removes the grid
+vias that touch such a marker and routes again only the nets of markers
+that have no supply net on either side. Its first version also rerouted the
+signal nets beside the removed vias; the router then stopped ten minutes in
+on a pin that the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_write_arb.g_slot\[0\].data\[206\]$_DFF_P_/SE does not have access point
+
+The ECO now leaves those wires in place, removes the net of a pin reported
+that way and runs the router again, up to four times.

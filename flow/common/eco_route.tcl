@@ -13,11 +13,16 @@ proc eco_rip {net} {
 proc eco_detailed_route {drc_report args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
+    # The router's message names the pin, while the Tcl error carries only its code, so
+    # the router's output is captured and printed again.
+    utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$args} message]
+    set output [utl::redirectStringEnd]
+    puts $output
     if {!$failed} {
       break
     }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
       utl::error FLW 780 "routing ECO stopped: $message"
     }
     set iterm [$block findITerm $pin_name]

@@ -116,10 +116,33 @@ foreach marker $markers {
     }
   }
   if {!$found} {
-    # The router's own repair may already have removed the via; its signal wire then
-    # stands alone and is routed again to be checked.
-    foreach net $signals {
-      dict set signal_nets [$net getName] $net
+    # The router's own repair removes grid vias after writing its report, so a marker
+    # may have lost its supply side already. Only a supply shape still on the marker's
+    # layer sends the signal nets back to the router.
+    set standing 0
+    foreach net $supplies {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox xMax] < $mx1 || [$sbox xMin] > $mx2 || [$sbox yMax] < $my1 || [$sbox yMin] > $my2} {
+            continue
+          }
+          if {[$sbox isVia]} {
+            set on_layer [expr {[lsearch -exact [eco_via_layers $sbox] $layer] >= 0}]
+          } else {
+            set on_layer [expr {[[$sbox getTechLayer] getName] eq $layer}]
+          }
+          if {$on_layer} {
+            incr standing
+          }
+        }
+      }
+    }
+    if {$standing} {
+      foreach net $signals {
+        dict set signal_nets [$net getName] $net
+      }
+    } else {
+      utl::info FLW 783 "$type between $sources on $layer at ($x1, $y1): the supply shape is gone already"
     }
   }
 }

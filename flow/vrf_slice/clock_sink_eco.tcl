@@ -9,10 +9,12 @@
 # alone. With no register on a branch net the database is left as it was.
 #
 # The rerouted branch reaches its leaf buffers a few ps sooner, which took 6 ps of hold
-# from a path into a macro in the first trial (+3.7 to -2.4 ps at FF). Hold is therefore
-# read again on extracted parasitics at both corners, and below the flow's hold margin a
-# hold repair round follows: only the new buffers are placed, and the nets whose pins
-# changed are routed again.
+# from a path into a macro in the first trial (+3.7 to -2.4 ps at FF). The stage runs in
+# three sessions (vrf_slice.mk): ECO_STEP=move does the move; eco_extract.tcl extracts
+# the result in a session that never writes the database, since extraction drops the
+# router's patches; and ECO_STEP=hold reads that SPEF at both corners and, on a hold
+# miss, repairs hold in place to the flow's margin: only the new buffers are placed, and
+# the nets whose pins changed are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
@@ -72,151 +74,160 @@ proc eco_is_leaf_buffer {inst} {
   return 1
 }
 
-set moves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set registers {}
-  set leaves {}
-  set drives_buffers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      lappend registers $iterm
-    } elseif {[eco_is_clock_buffer $inst]} {
-      set drives_buffers 1
-      if {[eco_is_leaf_buffer $inst]} {
-        lappend leaves $inst
-      }
-    }
-  }
-  if {!$drives_buffers || ![llength $registers]} {
-    continue
-  }
-  if {![llength $leaves]} {
-    utl::error FLW 760 "registers on branch net [$net getName], and no leaf buffer beside them"
-  }
-  foreach iterm $registers {
-    set register [$iterm getInst]
-    set best ""
-    foreach leaf $leaves {
-      set d [eco_distance $register $leaf]
-      if {$best eq "" || $d < $best_d} {
-        set best $leaf
-        set best_d $d
-      }
-    }
-    lappend moves [list $iterm $net [eco_output_net $best] $best_d]
-  }
-}
-
-if {![llength $moves]} {
-  utl::info FLW 761 "no register hangs on a clock branch net; database unchanged"
-  exit
-}
-
-# Reroute: the edits go between the incremental global route's start and end, the
-# changed nets lose their wires, and the detailed router routes them again.
-global_route -start_incremental
-set touched {}
-foreach move $moves {
-  lassign $move iterm from to distance
-  set name [[$iterm getInst] getName]
-  $iterm disconnect
-  $iterm connect $to
-  utl::info FLW 762 [format "%s/CLK moved from %s to %s (%.1f um from its buffer)" \
-    $name [$from getName] [$to getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
-  dict set touched [$from getName] $from
-  dict set touched [$to getName] $to
-}
-dict for {name net} $touched {
-  eco_rip $net
-}
-global_route -end_incremental
-set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
-if {$violations > 0} {
-  utl::error FLW 763 "$violations routing violations after the clock sink fix-up"
-}
-
-# Hold on extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-proc eco_read_parasitics {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_clock_sink_eco.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-eco_read_parasitics
-set margin $::env(HOLD_SLACK_MARGIN)
-set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 765 [format "worst hold after the move %.2f ps (margin %s ps)" $worst_hold $margin]
-
-if {$worst_hold < $margin} {
-  # Pins of every net and places of every cell before the repair
-  set before_pins [dict create]
+proc eco_move {block} {
+  set moves {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] ne "CLOCK"} {
       continue
     }
-    dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-  remove_fillers
-  set status [dict create]
-  set place [dict create]
-  foreach inst [$block getInsts] {
-    dict set status [$inst getName] [$inst getPlacementStatus]
-    dict set place [$inst getName] [$inst getLocation]
-    $inst setPlacementStatus LOCKED
-  }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $margin -verbose
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-      $inst setPlacementStatus [dict get $status $name]
-    }
-  }
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
-      eco_rip $net
-      incr changed
-      continue
-    }
+    set registers {}
+    set leaves {}
+    set drives_buffers 0
     foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
       set inst [$iterm getInst]
-      if {[dict get $place [$inst getName]] ne [$inst getLocation]} {
+      set master [$inst getMaster]
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      } elseif {[eco_is_clock_buffer $inst]} {
+        set drives_buffers 1
+        if {[eco_is_leaf_buffer $inst]} {
+          lappend leaves $inst
+        }
+      }
+    }
+    if {!$drives_buffers || ![llength $registers]} {
+      continue
+    }
+    if {![llength $leaves]} {
+      utl::error FLW 760 "registers on branch net [$net getName], and no leaf buffer beside them"
+    }
+    foreach iterm $registers {
+      set register [$iterm getInst]
+      set best ""
+      foreach leaf $leaves {
+        set d [eco_distance $register $leaf]
+        if {$best eq "" || $d < $best_d} {
+          set best $leaf
+          set best_d $d
+        }
+      }
+      lappend moves [list $iterm $net [eco_output_net $best] $best_d]
+    }
+  }
+
+  if {![llength $moves]} {
+    utl::info FLW 761 "no register hangs on a clock branch net; database unchanged"
+    return
+  }
+
+  # Reroute: the edits go between the incremental global route's start and end, the
+  # changed nets lose their wires, and the detailed router routes them again.
+  global_route -start_incremental
+  set touched {}
+  foreach move $moves {
+    lassign $move iterm from to distance
+    set name [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $to
+    utl::info FLW 762 [format "%s/CLK moved from %s to %s (%.1f um from its buffer)" \
+      $name [$from getName] [$to getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    dict set touched [$from getName] $from
+    dict set touched [$to getName] $to
+  }
+  dict for {name net} $touched {
+    eco_rip $net
+  }
+  global_route -end_incremental
+  set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_drc.rpt]
+  if {$violations > 0} {
+    utl::error FLW 763 "$violations routing violations after the clock sink fix-up"
+  }
+
+  source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  utl::info FLW 764 "[llength $moves] register clock pins moved to leaf nets; 5_route.odb rewritten"
+}
+
+proc eco_hold {block} {
+  # Hold on the extracted parasitics of the routed database, at both corners
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 765 [format "worst hold %.2f ps (repair margin %s ps)" $worst_hold $margin]
+  # Only a miss starts a repair, which then works to the flow's margin; a second run of
+  # the stage therefore leaves a repaired database as it is.
+  if {$worst_hold >= 0} {
+    utl::info FLW 769 "hold met; database unchanged"
+    return
+  }
+  if {1} {
+    # Pins of every net and places of every cell before the repair
+    set before_pins [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+    remove_fillers
+    set status [dict create]
+    set place [dict create]
+    foreach inst [$block getInsts] {
+      dict set status [$inst getName] [$inst getPlacementStatus]
+      dict set place [$inst getName] [$inst getLocation]
+      $inst setPlacementStatus LOCKED
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $margin -verbose
+    detailed_placement
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $status $name]} {
+        $inst setPlacementStatus [dict get $status $name]
+      }
+    }
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$net getName]
+      set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+      if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
         eco_rip $net
         incr changed
-        break
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict get $place [$inst getName]] ne [$inst getLocation]} {
+          eco_rip $net
+          incr changed
+          break
+        }
       }
     }
+    utl::info FLW 766 "$changed nets routed again after the hold repair"
+    global_route -end_incremental
+    set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_hold_drc.rpt]
+    if {$violations > 0} {
+      utl::error FLW 767 "$violations routing violations after the hold repair"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
   }
-  utl::info FLW 766 "$changed nets routed again after the hold repair"
-  global_route -end_incremental
-  set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_hold_drc.rpt]
-  if {$violations > 0} {
-    utl::error FLW 767 "$violations routing violations after the hold repair"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  eco_read_parasitics
-  utl::info FLW 768 [format "worst hold after the repair %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  utl::info FLW 768 "hold repaired; 5_route.odb rewritten"
 }
 
-source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-utl::info FLW 764 "[llength $moves] register clock pins moved to leaf nets; 5_route.odb rewritten"
+switch -- $::env(ECO_STEP) {
+  move { eco_move $block }
+  hold { eco_hold $block }
+  default { utl::error FLW 759 "ECO_STEP is move or hold, not $::env(ECO_STEP)" }
+}
