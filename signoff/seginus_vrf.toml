@@ -69,15 +69,28 @@ scheme = "synchroniser"
 from = ["u_apb_regs.ack"]
 reason = "acknowledge of the four-phase request"
 
+# The final netlist names these three registers after the outputs that they drive
+# (creg_write, creg_addr, creg_wdata in the RTL's u_apb_regs).
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.write_q", "u_apb_regs.addr_q", "u_apb_regs.wdata_q"]
+from = ["u_apb_regs.creg_write", "u_apb_regs.creg_addr", "u_apb_regs.creg_wdata"]
 reason = "access fields, loaded before the request rises and stable until it falls; the core uses them only in the cycle after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.core_rdata"]
 reason = "read data, loaded before the acknowledge rises and sampled on the APB side only once the synchronized acknowledge is seen"
+
+# Inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the 32-bit word; the registers are word-wide and these bits are ignored, as the interface document's port table states"
+
+[[allow]]
+what = "unread_input"
+names = ["iss_op[6]", "iss_op[7]", "iss_op[44]", "iss_op[45]", "iss_op[46]", "iss_op[47]"]
+reason = "reserved fields of the decoded operation, which must be zero (interface document, decoded operation)"
 
 # Scan
 [[inserted]]
