@@ -133,7 +133,9 @@ in control logic (CI run at commit 69fae74). These survive:
 The slice's own sign-off configuration runs the same ten runs with the
 slice instances as its design. There, coverage of the slice's RTL is 100% of
 lines and branches, and 27 of 30 mutants and 15 of 20 control mutants are
-caught (signoff run on slice-route-2 at commit 9d416ee). The survivors are
+caught (signoff run on slice-route-2 at commit 9d416ee, and again on
+slice-eco-1 at commit e56c759, whose whole run says SIGNOFF PASS). The
+survivors are
 the scan enable of one collector clock gate, which only shift uses, the
 ALU-over-memory precedence of one collector lane when both capture in one
 cycle, and reset terms: the reset value of a BIST fail bit and of a bypass

@@ -5,9 +5,12 @@ LAYOUT_PICTURE = mkdir -p build/pictures && \
 	  scripts/layout_picture.tcl > build/pictures/$(2).log 2>&1 && \
 	python3 scripts/layout_picture.py build/pictures/$(2).boxes runs/images/$(2).png $(3)
 
-.PHONY: picture-slice picture-top
+.PHONY: picture-slice picture-top picture-top-final
 picture-slice:
 	$(call LAYOUT_PICTURE,$(SLICE_PLACED),vrf_slice_place,160)
 
 picture-top:
 	$(call LAYOUT_PICTURE,$(TOP_RESULTS)/3_place.odb,seginus_vrf_place,700)
+
+picture-top-final:
+	$(call LAYOUT_PICTURE,$(TOP_RESULTS)/6_final.odb,seginus_vrf_final,700)

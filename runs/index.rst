@@ -151,3 +151,39 @@ area is the die. Records of each run are beside this file.
      - not run
      - 549.5 x 222.5 um
      - ``top_place.rst``
+   * - top-route-9
+     - 3eb9829 (router settings), from top-grt-8
+     - ``seginus_vrf``
+     - detailed routing, rounds capped; its ECO stopped on DRT-1231 and was
+       not taken further (run 10 replaced it)
+     - -29.9 at global route
+     - -0.47 ns at global route
+     - +10.0 at global route
+     - 0
+     - 13 router violations, 5 grid vias removed by the router
+     - 549.5 x 222.5 um
+     - ``top_route.rst``
+   * - slice-eco-1
+     - e56c759
+     - ``vrf_slice``
+     - routed, clock sink and hold ECO, GDS, whole sign-off: SIGNOFF PASS
+     - +6.35 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 9,070 (58.32 x 155.52 um)
+     - ``vrf_slice_route_2.rst``
+   * - top-cts-10, top-grt-10, top-route-10, top-final-10
+     - e56c759 (flow), placement of top-place-10
+     - ``seginus_vrf``
+     - routed with the routing ECO, GDS, whole sign-off
+     - -73.3 after the tree, -56.4 at global route, -98.6 in the flow's final
+       report
+     - -5.03 ns at global route, -13.8 ns final report
+     - +10.0 at global route, -10.7 in the final report
+     - 0
+     - 57 router markers; 140 grid via cuts removed by the ECO, one marker
+       left
+     - 549.5 x 222.5 um
+     - ``top_route.rst``

@@ -101,3 +101,66 @@ on a pin that the ECO had not touched::
 
 The ECO now leaves those wires in place, removes the net of a pin reported
 that way and runs the router again, up to four times.
+
+Run 10: the whole top again, with the core chain ending beside its pin
+----------------------------------------------------------------------
+
+Run 10 is the top built from commit 3eb9829 onwards (``top-place-10`` in
+``top_place.rst``), through the same tree, global route and router settings
+as run 9, and is the top that the sign-off runs read.
+
+* Clock tree (top-cts-10): setup -73.3 ps before global routing, 5,857 hold
+  buffers (3,483 in run 8), hold met at FF with the 10 ps margin.
+* Global route (top-grt-10): no overflow (720,486 um). Repair took 46
+  minutes and left -56.4 ps of setup on 473 endpoints (-5.03 ns), again on the
+  memory return mask and data registers of the write arbitration
+  (``u_write_arb.g_slot[0].mask[1]``), with 662 more hold buffers and hold met.
+  That is 26.5 ps worse than run 8 (-29.9 ps): the two runs' global
+  placements differ (see ``top_place.rst``), and the memory return registers,
+  which take ``mem_wr_*`` 550 ps into the cycle, sit further from their pins.
+* Detailed route (top-route-10, ten threads, 49 minutes, 12.6 GB at its
+  peak): 22,313, 6,509, 5,901, 755, 261, 118, 76, 61, 59, 59, 57 and 57
+  violations in rounds 0 to 11, all 57 on M3 between a signal wire and a grid
+  via stack's landing (10 spacing, 47 shorts). The router's own repair then
+  removed 60 grid vias on M3.
+* Routing ECO (``route_eco.tcl``): 142 more grid via cuts on M3 removed at
+  the 55 markers whose via was still there; at the other two the supply shape
+  was gone already, so no signal net was routed again::
+
+    [INFO FLW-0771] 57 violations in the router's report
+    [INFO FLW-0783] Short between VDD net14794 on M3 at (291.3520, 193.0330): the supply shape is gone already
+    [INFO FLW-0783] Short between VSS net22441 on M3 at (547.9600, 172.7830): the supply shape is gone already
+    [INFO FLW-0776] 142 grid vias removed, 0 signal nets to route again
+
+  The flow's final report then stopped on the supply check: one VSS rail
+  piece at the band's east edge (546.48 to 549.50 um at y 160.38 um) had
+  lost the only via stack that joined it to the straps, and 14 cells on it
+  were unpowered::
+
+    [WARNING PSM-0038] Unconnected shape on net VSS at (546.480um, 160.371um) - (549.504um, 160.389um), layer: M2.
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+  The ECO now counts the stacks of each M2 rail piece and keeps a via that
+  is its rail's last, and checks both supplies with ``check_power_grid``
+  before it writes the database. Routing that marker's signal net again
+  instead hit DRT-1231 on a scan enable pin, and the retry rerouted the
+  scan enable net of the whole band, which had not ended after 36 minutes
+  and was stopped. That one marker is therefore left as it is and counted
+  (FLW-0784), and the router is not run::
+
+    [WARNING FLW-0784] Metal Spacing between VSS net16343 on M3 at (548.3520, 160.3970): the grid via is its rail's last stack and stays; marker left
+    [INFO FLW-0776] 140 grid vias removed, 1 markers left with their vias, 0 signal nets to route again
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+* Final (top-final-10): GDS with the eight slice copies merged (126 MB). The
+  flow's final report, with the extracted parasitics read for each corner::
+
+    tns max -13816.08
+    worst slack max -98.57
+    worst slack min -10.69
+
+  Setup is 42 ps worse than at global route and hold misses by 10.7 ps.
+  The slice views were also rewritten between global
+  route and the final report (the slice's ECO), so the top was repaired
+  against views a few ps different from those it is judged by.

@@ -70,3 +70,34 @@ ungated registers, which then ran 30 ps late, and the final report showed
 ``u_operand_out.g_operand[1].g_half[0].value[36]``. The move was taken back
 and run 9 stands as the slice's final database. Its one clock slew miss
 stays listed.
+
+The clock sink ECO on slice-route-2 (slice-eco-1)
+-------------------------------------------------
+
+The miss is now cleared after routing instead, where the tree is already
+balanced: ``flow/vrf_slice/clock_sink_eco.tcl`` runs in ``make route-slice``
+after the detailed route, which itself is unchanged (the same database,
+byte for byte, as slice-route-2). It moves every register clock pin that
+hangs on a branch net to the nearest leaf net on that branch and routes the
+two nets again::
+
+    [INFO FLW-0762] mem_data_q\[118\]$_DFF_P_/CLK moved from clknet_2_3__leaf_clk_regs to clknet_leaf_32_clk_regs (3.6 um from its buffer)
+
+The rerouted branch reaches its 13 leaf buffers a little sooner, which took
+hold on ``wr_en_q[2]`` into a macro's ``wen_in`` from +3.7 to -2.40 ps at FF
+(extracted, both corners). A hold round follows on a miss: the extracted
+parasitics are read, the existing cells are locked, ``repair_timing -hold``
+works to the flow's 10 ps margin, only the new buffers are placed, and the
+nets whose pins changed are routed again::
+
+    [INFO FLW-0765] worst hold -2.40 ps (repair margin 10 ps)
+    [INFO RSZ-0032] Inserted 92 hold buffers.
+    [INFO FLW-0766] 181 nets routed again after the hold repair
+
+The first version of this stage extracted and then wrote the database in the
+same session. Extraction drops the router's patches from the database in
+memory, and the sign-off run on that layout failed routing (5,238 min-area
+and 2,397 corner spacing markers on M2 and M3, among others) and LVS (three
+wires of the database missing from the GDS), while timing, clocks and slack
+passed. The stage now extracts in a session of its own that never writes the
+database (``flow/common/eco_extract.tcl``).

@@ -1,0 +1,102 @@
+Top sign-off and the project's checks on the routed top (run 10)
+================================================================
+
+Inputs: the routed top top-final-10 (flow at commit e56c759, placement of
+top-place-10) over the slice slice-eco-1 (SIGNOFF PASS), with the slice's
+views written from slice-eco-1, one corner a session.
+
+Flat timing across the hierarchy
+--------------------------------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``): the top netlist written
+from its final database with its extracted SPEF, eight copies of the slice's
+final netlist each with the slice's SPEF, one OpenSTA session per mode and
+corner. All six runs fail::
+
+    FLAT TIMING FAIL: mode func at SS, setup WNS -74.1 ps TNS -9152.0 ps, hold WNS -23.4 ps TNS -131.6 ps
+    FLAT TIMING FAIL: mode shift at SS, setup WNS 1674.1 ps TNS 0.0 ps, hold WNS -12.5 ps TNS -31.6 ps
+    FLAT TIMING FAIL: mode bist at SS, setup WNS -74.1 ps TNS -9152.0 ps, hold WNS -23.4 ps TNS -131.6 ps
+    FLAT TIMING FAIL: mode func at FF, setup WNS 34.5 ps TNS 0.0 ps, hold WNS -10.8 ps TNS -101.3 ps
+    FLAT TIMING FAIL: mode shift at FF, setup WNS 1831.8 ps TNS 0.0 ps, hold WNS -9.5 ps TNS -40.6 ps
+    FLAT TIMING FAIL: mode bist at FF, setup WNS 34.5 ps TNS 0.0 ps, hold WNS -10.8 ps TNS -101.3 ps
+
+The worst setup endpoints at SS are in the top's band::
+
+    u_issue_seq.u_seq_gate.u_icg/ENA                 -74.07
+    u_write_arb.g_slot[0].data[400]/D                -72.50
+    u_scoreboard.g_group[3].bits[11]/D               -72.40
+
+and the hold misses on the ALU write mask registers, which take
+``alu_wr_mask`` straight from the port, on the memory-return data
+registers and on the BIST result registers::
+
+    u_write_arb.alu_mask[16]/D        -23.41 (SS)
+    u_write_arb.g_slot[1].data[9]/D   -14.54 (SS)
+    bist_fail[31]/D                   -12.51 (SS, shift mode)
+    u_write_arb.alu_mask[24]/D        -10.80 (FF)
+
+The five worst endpoints of each path group, as the log lists them, are all
+registers of the top; none is inside a slice.
+
+Sign-off run
+------------
+
+``signoff run signoff/seginus_vrf.toml -j 10 --record`` on top-final-10,
+with no pending row for the top while it ran, so that every miss shows as
+a failure. Its figures are in ``runs/signoff.csv``. Results, in the order
+the run reported them::
+
+    PASS  lock, size, design, placement, equiv, grid, parasitics, bench,
+          corners, macros, coverage, gatesim, power, ir, rtl, exceptions,
+          constrained, sdc, mutants
+    FAIL  structure    8 unread inputs not listed under [[allow]]
+    FAIL  crossings    456 crossings with no [[crossing]] entry
+    FAIL  electrical   slew/func/SS: 311 pins over; worst u_write_arb.g_slot[1].u_gate.u_icg/SE 2.365 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.088704 ns, mem_wr_data[400] to u_write_arb.g_slot[0].data[400]$_DFF_P_/D; 448 of 14292 endpoints miss
+                       hold/func/FF: -0.010692 ns, u_collect_ctl.p2_fields[10]$_DFF_P_/QN to u_collect_ctl.p3_fields[10]$_DFF_P_/D; 15 of 14290 endpoints miss
+    FAIL  lvs          wells: 2288 n-wells reach no tap (fill every row): 516.456,120.69 um, 378.216,120.69 um, ...
+    FAIL  clocks       slew/func/TT: 260.13 ps (at most 60), u_collect_ctl.out_fields[74]$_SDFF_PN0_/CLK; 117 of 5585 pins over
+    FAIL  routing      rules/Metal_Spacing/M3: 1, VSS and net16343 at 548.361 160.403 um
+
+Structure and crossings failed on the configuration: the qualified APB
+fields are named in the final netlist after the outputs they drive
+(``u_apb_regs.creg_write``, ``creg_addr``, ``creg_wdata``), and the
+interface leaves ``apb_paddr[1:0]`` and the reserved ``iss_op`` bits
+unread. With both corrected in ``signoff/seginus_vrf.toml``, a run with
+``--only structure,crossings`` on the same layout passes::
+
+    PASS  structure    7 of 7 items passed, 50 s
+            note: unread inputs that are listed: 8
+    PASS  crossings    11 of 11 items passed, 67 s
+
+The wells item names n-wells inside the slice copies, which the run says it
+does not check; it is kept open as a ``tool:`` row, and the slice's own run
+on the same GDS (slice-eco-1, SIGNOFF PASS) stands in for it.
+
+IR drop at the power-virus power, from the run's voltage tables
+(``scripts/ir_map.py``; maps in ``runs/images/seginus_vrf_ir_VDD.png`` and
+``seginus_vrf_ir_VSS.png``, the slices black since their cells are inside
+their own run)::
+
+    VDD.voltage.csv: 198946 pins, worst drop 7.96 mV (1.137% of 0.7 V)
+    VSS.voltage.csv: 198946 pins, worst drop 5.59 mV (0.798% of 0.7 V)
+
+The drop is highest in the band, where the top's logic sits between the
+straps, and stays inside the specification's 1.6%.
+
+Whole clock domain and scan
+---------------------------
+
+``make clock-domain``::
+
+    CLOCK DOMAIN FAIL: insertion 663.8 ps, skew 163.7 ps over 26883 sinks at SS (limits 600 ps and 100 ps)
+    CLOCK DOMAIN FAIL: insertion 496.1 ps, skew 126.8 ps over 26883 sinks at TT (limits 600 ps and 100 ps)
+    CLOCK DOMAIN FAIL: insertion 402.1 ps, skew 107.2 ps over 26883 sinks at FF (limits 600 ps and 100 ps)
+    CLOCK DOMAIN SLICE: insertion 328.1 ps from the slice pin (share 250 ps), skew 91.9 ps (share 60 ps) over 2672 sinks at SS
+
+``make scan-top`` on the final netlists of both levels: all 18 chains
+shift the pattern through (``SCAN PASS``).
+
+``make counts``: 240,043 placed instances in the block (top 51,443, of
+them 13,252 taps; each slice 23,575), 20.6% over the specification's
+estimate of about 199,000. ``make slvt-share``: 0 of 240,043.

@@ -9,12 +9,11 @@ macros each, 64 in all) under a top level (`seginus_vrf`).
 
 ![Top level](runs/images/seginus_vrf_place.png)
 
-The block is **not signed off**. The slice is routed with a recorded whole
-`signoff` run that passes every check but one clock slew. The top is placed,
-has its clock tree and is globally routed with the final RTL; its detailed
-routing was stopped by the kernel for lack of memory in the router's
-eleventh round (`runs/top_route.rst`), so the top has no GDS and no
-sign-off run yet.
+The block is **not signed off**. The slice is: its whole `signoff` run on
+slice-eco-1 says SIGNOFF PASS (27 checks). The top is routed to a GDS over
+the eight slice copies (top-final-10) and has a whole `signoff` run of its
+own, which fails on setup timing and on the items listed below
+(`runs/top_route.rst`, `signoff/pending`).
 
 ## Targets
 
@@ -25,62 +24,87 @@ top are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| wave32 rate, conflict-free | at least 1000 per kcycle | 1000 | signoff bench `test=wave32_rate` in CI, 69fae74 |
-| wave64 rate, power-virus run | at least 500 per kcycle | 500 | signoff bench `test=virus_workload` in CI, 69fae74 |
-| operand latency, no conflict or pending row | at most 8 cycles | 7 | signoff bench, every run, in CI, 69fae74 |
+| wave32 rate, conflict-free | at least 1000 per kcycle | 1000 | signoff bench `test=wave32_rate` in CI, e56c759 |
+| wave64 rate, power-virus run | at least 500 per kcycle | 500 | signoff bench `test=virus_workload` in CI, e56c759 |
+| operand latency, no conflict or pending row | at most 8 cycles | 7 | signoff bench, every run, in CI, e56c759 |
 | line and branch coverage, top | at least 90% | 98.8% and 97.6% | signoff coverage in CI, 69fae74 |
 | mutants caught, top, all and control | 85% and 70% | 27 of 30, 16 of 20 | signoff mutants in CI, 69fae74 |
-| line and branch coverage, mutants, slice | 90%, 85% and 70% | 100%, 100%, 27 of 30, 15 of 20 | slice sign-off on slice-route-2, 9d416ee |
-| slice setup and hold, routed, every mode and corner | met | +6.3 ps setup (SS), +3.7 ps hold (FF) | slice sign-off on slice-route-2, 9d416ee |
-| slice slew, capacitance, DRC, LVS, routing | met | met, 0 DRC, 0 router violations | slice sign-off on slice-route-2, 9d416ee |
-| slice IR drop at power-virus power | 0.8% (the slice's share) | 0.28% (1.96 mV, VDD) | slice sign-off on slice-route-2, 9d416ee |
-| slice clock slew | at most 60 ps | 100 ps on one register clock pin at TT | slice sign-off on slice-route-2, 9d416ee |
-| slice clock insertion and skew (SS, no derate) | 250 ps and 60 ps (the plan's slice share) | 330 ps and 88 ps | `scripts/clock_tree.tcl` on slice-route-2 |
-| slice placed instances | about 23,000 | 23,483 with 1,467 taps | `make counts`, slice-route-2 |
-| top setup at SS, placed, ideal clocks | no worse than -50 ps | -49.4 ps on register paths, -67.1 ps on the core chain's `scan_out[16]` | top-place-8, 9d416ee |
-| top setup and hold at global route (SS, FF) | met | -29.9 ps setup (187 endpoints), hold met after 4,156 hold buffers | top-grt-8, 9d416ee |
-| top global routing | no overflow | no overflow, 743,325 um | top-grt-8, 9d416ee |
-| block placed instances | about 199,000 | 231,818 (top 43,954 placed, 13,252 of them taps; slice 23,483) | `make counts`, top-place-8 and slice-route-2 |
-| SLVT share | at most 25% of instances | 0% | `make slvt-share` |
-| clock insertion and skew, whole domain | 600 ps and 100 ps | not measured on a routed top yet |  |
+| slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-eco-1, e56c759 (`runs/signoff.csv`) |
+| slice setup and hold | met | +6.35 ps setup (SS), +10.0 ps hold (FF) | slice-eco-1, e56c759 |
+| slice clock slew, latency, port skew | 60 ps, own budget | 32.4 ps worst, 301 ps mean latency, 50 ps port skew | slice-eco-1, e56c759 |
+| slice IR drop at power-virus power | 0.8% (the slice's share) | 0.28% (1.96 mV) | slice-eco-1, e56c759 |
+| slice DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | slice-eco-1, e56c759 |
+| slice power, power-virus run | (estimate in the plan) | 27.0 mW, 17.2 of it in the macros | slice-eco-1, e56c759 |
+| slice line and branch coverage, mutants | 90%, 85% and 70% | 100%, 100%, 27 of 30, 15 of 20 | slice-eco-1, e56c759 |
+| slice clock insertion and skew (SS, no derate) | 250 ps and 60 ps (the plan's slice share) | 328.1 ps and 91.9 ps | `make clock-domain`, slice-eco-1 |
+| slice placed instances | about 23,000 | 23,575 with 1,467 taps | `make counts`, slice-eco-1 |
+| top setup at SS, placed, ideal clocks | no worse than -50 ps | -35.7 ps; the core chain's `scan_out[16]` +229.4 ps | top-place-10, 3eb9829 (`make placed-timing-top`) |
+| top setup and hold at global route (SS, FF) | met | -56.4 ps setup (473 endpoints), hold met | top-grt-10, e56c759 |
+| top global routing | no overflow | no overflow, 720,486 um | top-grt-10, e56c759 |
+| top detailed routing | no violation | 57 router markers, all against grid via landings on M3; the ECO removed 140 grid via cuts and left one marker | top-route-10, e56c759 |
+| top setup and hold, routed (flow's final report) | met | -98.6 ps setup (TNS -13.8 ns), -10.7 ps hold | top-final-10, e56c759 |
+| top setup and hold, routed (sign-off) | met | -88.7 ps setup at SS (448 endpoints), -3.2 ps at TT; hold -10.7 ps at FF, -4.1 ps at SS | top-final-10, e56c759 |
+| top IR drop at power-virus power | 1.6% | 1.14% (7.96 mV, VDD), 0.80% on VSS; maps in `runs/images` | top-final-10, e56c759 |
+| top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-10 and slice-eco-1 |
+| top sign-off | SIGNOFF PASS | TOP_SIGNOFF_RESULT | top-final-10, e56c759 (`runs/signoff.csv`) |
+| flat timing across the hierarchy | met | fails: setup -74.1 ps at SS (func, bist), hold -23.4 ps at SS and -10.8 ps at FF, shift hold -12.5 ps | `make flat-timing` on top-final-10 and slice-eco-1 |
+| block placed instances | about 199,000 | 240,043, 20.6% over (top 51,443 placed, 13,252 of them taps; slice 23,575) | `make counts`, top-final-10 and slice-eco-1 |
+| SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-10 and slice-eco-1 |
+| clock insertion and skew, whole domain | 600 ps and 100 ps | 663.8 ps and 163.7 ps at SS over 26,883 sinks (496.1 and 126.8 at TT, 402.1 and 107.2 at FF) | `make clock-domain` on top-final-10 |
 
 ## Status
 
 RTL freeze is declared at commit 9d416ee. Later RTL changes need a reason
-from a report, a review or a failing test. The slice's RTL is unchanged
-since the outline was set: its synthesized and scan-swapped cells take
-2,621 um2, which with the eight macros (2,247 um2) fill 54% of a 9,007 um2
-core. That gives the slice outline of 58.32 by 155.52 um (a multiple of
-the site and of the M5 pitch across, and of the row and M6 pitch up) and
-a die of 549.504 by 222.48 um with seven 10.8 um channels and a 61 um
-band. The routed slice reaches 59.6% with its clock tree and repair.
+from a report, a review or a failing test; there has been none since. The
+slice's RTL is unchanged since the outline was set: its synthesized and
+scan-swapped cells take 2,621 um2, which with the eight macros (2,247 um2)
+fill 54% of a 9,007 um2 core. That gives the slice outline of 58.32 by
+155.52 um (a multiple of the site and of the M5 pitch across, and of the
+row and M6 pitch up) and a die of 549.504 by 222.48 um with seven 10.8 um
+channels and a 61 um band. The routed slice reaches 60% with its clock
+tree and repair.
 
 Closed: the interface specification, the reference model and the
 self-checking testbench; the RTL of both levels with the bench passing and
 the three bench goals met; coverage and mutants above their bars at both
-levels; the slice routed to GDS with a whole `signoff` run that passes
-every check but one clock slew; the top's register paths at placement
-with the final RTL; the project's SLVT share, count and slice fit checks,
-the scan shift simulation of the slice's final netlist and of the top's
-placed one, and the four-state reset check, each seen to fail on a bad
-input.
+levels; the slice routed to GDS and signed off (SIGNOFF PASS on
+slice-eco-1, after a scripted ECO moved the one register that the tree
+builder had hung on a branch net and repaired the hold that the move cost);
+every path of the placed top within the placement target (top-place-10);
+the top routed to a GDS with its whole `signoff` run recorded; the
+project's SLVT share, count and slice fit checks, the scan shift
+simulation of the slice's final netlist, and the four-state reset check,
+each seen to fail on a bad input.
 
-Written but not yet run on a routed top: the flat timing across the
-hierarchy and the whole-domain clock check (both run end to end on the
-placed top's estimate and fail there, as they should on an unbuilt tree),
-the top's IR maps, and `make signoff`, which has not run end to end.
+Open, each listed in `signoff/pending` with its figure: setup and hold of the routed top
+(sign-off: -88.7 ps setup at SS on the memory return registers, hold -10.7
+ps at FF), and with it the flat timing across the hierarchy (-74.1 ps
+setup, -23.4 ps hold); the slew on the scan enable net of the write
+arbitration's slot clock gates (2.37 ns against 0.32 ns, 311 pins); clock
+slew at TT on 117 of the top's clock pins (260 ps against 60 ps); the
+whole clock domain's insertion and skew (663.8 ps and 163.7 ps at SS
+against 600 and 100 ps), and the slice's insertion against its plan share
+(328 ps against 250 ps); one router marker left in the top (an M3 spacing
+to a grid via that is the last stack of its rail piece); the top's wells
+item, where `signoff` itself reports n-wells inside the hardened slices
+that it does not check (a `tool:` row; the slice's own run on the same
+GDS passes wells and LVS and stands in); `make signoff`, which has not
+run end to end; the top's instance count, 20.6% above the
+specification's estimate, 13,252 of its 51,443 instances being taps.
 
-Open, each listed in `signoff/pending` with its figure: the top's detailed
-routing (53 router violations left when the router was stopped at 28 GB),
-and with it the top's GDS, its whole `signoff` run, the flat timing and
-whole-domain clock checks, the top's IR maps and the scan shift of its
-final netlist; setup at global route (-29.9 ps on the memory return
-registers); the scan-out port of the top's core chain at placement
-(-67.1 ps, beyond the -50 ps placement target, while every register path
-meets it); the slice's one clock slew; the slice's clock insertion against
-its plan share (330 ps against 250 ps; the specification's limit is 600 ps
-over the whole domain); the top's instance count, 16.5% above the
-specification's estimate, 13,252 of its 43,954 instances being taps.
+The recorded top run (top-final-10) also failed two items that came from
+the sign-off configuration and not from the design: the qualified APB
+crossing named the RTL's registers, which the final netlist names after
+the outputs they drive, and the inputs that the interface leaves unread
+(the byte address bits and reserved operation bits) were not listed.
+Both are corrected in `signoff/seginus_vrf.toml`, and a run with `--only
+structure,crossings` on the same layout passes them.
+
+The top's timing and electrical misses need another pass through the top's
+flow: the scan enable tree of the slot clock gates and the clock tree's
+leaf slews after the tree, and the memory return registers, which take
+`mem_wr_*` 550 ps into the cycle and sit far from their pins in run 10's
+placement.
 
 ## Using the repository
 
@@ -107,10 +131,16 @@ Other targets: `make bench ENTRIES=N`; the slice flow `synth-slice`,
 `final-slice`, `abstract-slice` (its LEF and one Liberty view a corner,
 each written in a session of its own) and `abstract-slice-place`; the top
 flow `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `grt-top`,
-`route-top`, `final-top` and `bumps-top`; the checks `flat-timing`,
+`route-top` (detailed routing, then the routing ECO on the routed
+database), `final-top`, `placed-timing-top` (the placed top's setup before
+repair) and `bumps-top`; the checks `flat-timing`,
 `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`,
 `scan-top`, `xcheck`, each with a `-bad` twin; `picture-slice`,
-`picture-top`.
+`picture-top`, `picture-top-final`. `route-slice` runs the slice's clock
+sink and hold ECO after its detailed route, in three sessions (move,
+extraction, hold). Placement and routing run at pinned thread counts (six
+and eight for the slice, six and ten for the top), since their results
+repeat only at a fixed count.
 
 `build/` may be a link to a folder elsewhere (for example under
 `/var/cache`), so that results survive a fresh checkout. A slice stage is
