@@ -175,7 +175,7 @@ area is the die. Records of each run are beside this file.
      - 9,070 (58.32 x 155.52 um)
      - ``vrf_slice_route_2.rst``
    * - top-cts-10, top-grt-10, top-route-10, top-final-10
-     - e56c759 (flow), placement of top-place-10
+     - 677e4ff (flow; its placement, tree and routing steps unchanged since 3eb9829)
      - ``seginus_vrf``
      - routed with the routing ECO, GDS, whole sign-off
      - -73.3 after the tree, -56.4 at global route, -98.6 in the flow's final

@@ -1,7 +1,7 @@
 Top sign-off and the project's checks on the routed top (run 10)
 ================================================================
 
-Inputs: the routed top top-final-10 (flow at commit e56c759, placement of
+Inputs: the routed top top-final-10 (flow at commit 677e4ff, placement of
 top-place-10) over the slice slice-eco-1 (SIGNOFF PASS), with the slice's
 views written from slice-eco-1, one corner a session.
 

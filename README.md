@@ -31,7 +31,7 @@ top are estimates.
 | mutants caught, top, all and control | 85% and 70% | 27 of 30, 16 of 20 | signoff mutants in CI, 69fae74 |
 | slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-eco-1, e56c759 (`runs/signoff.csv`) |
 | slice setup and hold | met | +6.35 ps setup (SS), +10.0 ps hold (FF) | slice-eco-1, e56c759 |
-| slice clock slew, latency, port skew | 60 ps, own budget | 32.4 ps worst, 301 ps mean latency, 50 ps port skew | slice-eco-1, e56c759 |
+| slice clock slew and port skew (sign-off) | 60 ps and 50 ps | 32.4 ps worst slew, port skew within 50 ps (clocks passes), 301 ps mean latency | slice-eco-1, e56c759 |
 | slice IR drop at power-virus power | 0.8% (the slice's share) | 0.28% (1.96 mV) | slice-eco-1, e56c759 |
 | slice DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | slice-eco-1, e56c759 |
 | slice power, power-virus run | (estimate in the plan) | 27.0 mW, 17.2 of it in the macros | slice-eco-1, e56c759 |
@@ -39,14 +39,14 @@ top are estimates.
 | slice clock insertion and skew (SS, no derate) | 250 ps and 60 ps (the plan's slice share) | 328.1 ps and 91.9 ps | `make clock-domain`, slice-eco-1 |
 | slice placed instances | about 23,000 | 23,575 with 1,467 taps | `make counts`, slice-eco-1 |
 | top setup at SS, placed, ideal clocks | no worse than -50 ps | -35.7 ps; the core chain's `scan_out[16]` +229.4 ps | top-place-10, 3eb9829 (`make placed-timing-top`) |
-| top setup and hold at global route (SS, FF) | met | -56.4 ps setup (473 endpoints), hold met | top-grt-10, e56c759 |
-| top global routing | no overflow | no overflow, 720,486 um | top-grt-10, e56c759 |
-| top detailed routing | no violation | 57 router markers, all against grid via landings on M3; the ECO removed 140 grid via cuts and left one marker | top-route-10, e56c759 |
-| top setup and hold, routed (flow's final report) | met | -98.6 ps setup (TNS -13.8 ns), -10.7 ps hold | top-final-10, e56c759 |
-| top setup and hold, routed (sign-off) | met | -88.7 ps setup at SS (448 endpoints), -3.2 ps at TT; hold -10.7 ps at FF, -4.1 ps at SS | top-final-10, e56c759 |
-| top IR drop at power-virus power | 1.6% | 1.14% (7.96 mV, VDD), 0.80% on VSS; maps in `runs/images` | top-final-10, e56c759 |
+| top setup and hold at global route (SS, FF) | met | -56.4 ps setup (473 endpoints), hold met | top-grt-10, 3eb9829 |
+| top global routing | no overflow | no overflow, 720,486 um | top-grt-10, 3eb9829 |
+| top detailed routing | no violation | 57 router markers, all against grid via landings on M3; the ECO removed 140 grid via cuts and left one marker | top-route-10, 677e4ff |
+| top setup and hold, routed (flow's final report) | met | -98.6 ps setup (TNS -13.8 ns), -10.7 ps hold | top-final-10, 677e4ff |
+| top setup and hold, routed (sign-off) | met | -88.7 ps setup at SS (448 endpoints), -3.2 ps at TT; hold -10.7 ps at FF, -4.1 ps at SS | top-final-10, 677e4ff |
+| top IR drop at power-virus power | 1.6% | 1.14% (7.96 mV, VDD), 0.80% on VSS; maps in `runs/images` | top-final-10, 677e4ff |
 | top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-10 and slice-eco-1 |
-| top sign-off | SIGNOFF PASS | TOP_SIGNOFF_RESULT | top-final-10, e56c759 (`runs/signoff.csv`) |
+| top sign-off | SIGNOFF PASS | TOP_SIGNOFF_RESULT | top-final-10, 677e4ff (`runs/signoff.csv`) |
 | flat timing across the hierarchy | met | fails: setup -74.1 ps at SS (func, bist), hold -23.4 ps at SS and -10.8 ps at FF, shift hold -12.5 ps | `make flat-timing` on top-final-10 and slice-eco-1 |
 | block placed instances | about 199,000 | 240,043, 20.6% over (top 51,443 placed, 13,252 of them taps; slice 23,575) | `make counts`, top-final-10 and slice-eco-1 |
 | SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-10 and slice-eco-1 |
@@ -73,11 +73,12 @@ builder had hung on a branch net and repaired the hold that the move cost);
 every path of the placed top within the placement target (top-place-10);
 the top routed to a GDS with its whole `signoff` run recorded; the
 project's SLVT share, count and slice fit checks, the scan shift
-simulation of the slice's final netlist, and the four-state reset check,
-each seen to fail on a bad input.
+simulation of the final netlists of both levels (all 18 chains), and the
+four-state reset check, each seen to fail on a bad input; the IR maps of
+both levels from the power-virus run (`runs/images`).
 
-Open, each listed in `signoff/pending` with its figure: setup and hold of the routed top
-(sign-off: -88.7 ps setup at SS on the memory return registers, hold -10.7
+Open, each listed in `signoff/pending` with its figure: setup and hold
+of the routed top (sign-off: -88.7 ps setup at SS on the memory return registers, hold -10.7
 ps at FF), and with it the flat timing across the hierarchy (-74.1 ps
 setup, -23.4 ps hold); the slew on the scan enable net of the write
 arbitration's slot clock gates (2.37 ns against 0.32 ns, 311 pins); clock
@@ -89,8 +90,9 @@ to a grid via that is the last stack of its rail piece); the top's wells
 item, where `signoff` itself reports n-wells inside the hardened slices
 that it does not check (a `tool:` row; the slice's own run on the same
 GDS passes wells and LVS and stands in); `make signoff`, which has not
-run end to end; the top's instance count, 20.6% above the
-specification's estimate, 13,252 of its 51,443 instances being taps.
+run end to end. The block's instance count is 20.6% above the
+specification's estimate of about 199,000 (an estimate, not a limit), and
+13,252 of the top's 51,443 instances are taps.
 
 The recorded top run (top-final-10) also failed two items that came from
 the sign-off configuration and not from the design: the qualified APB
