@@ -57,6 +57,17 @@ the run reported them::
     FAIL  lvs          wells: 2288 n-wells reach no tap (fill every row): 516.456,120.69 um, 378.216,120.69 um, ...
     FAIL  clocks       slew/func/TT: 260.13 ps (at most 60), u_collect_ctl.out_fields[74]$_SDFF_PN0_/CLK; 117 of 5585 pins over
     FAIL  routing      rules/Metal_Spacing/M3: 1, VSS and net16343 at 548.361 160.403 um
+    PASS  drc          3 of 3 items passed, 3251 s
+            note: the deck ran on 253 of the die's 1265 windows; --seed draws others
+            note: 564832 markers lie in 19 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed (the slice's run on the same GDS and RTL says PASS)
+    PASS  goals        3 of 3 items passed
+    SIGNOFF FAIL seginus_vrf (not signed off): 22 passed; failed: structure, crossings, routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 54 minutes on ten threads, most of it in the DRC deck. The deck
+judged a sample of 253 windows of 1,265, as ``signoff`` draws them; the
+other windows were not checked. Power at the power-virus load is 247.7 mW
+for the block.
 
 Structure and crossings failed on the configuration: the qualified APB
 fields are named in the final netlist after the outputs they drive

@@ -46,7 +46,7 @@ top are estimates.
 | top setup and hold, routed (sign-off) | met | -88.7 ps setup at SS (448 endpoints), -3.2 ps at TT; hold -10.7 ps at FF, -4.1 ps at SS | top-final-10, 677e4ff |
 | top IR drop at power-virus power | 1.6% | 1.14% (7.96 mV, VDD), 0.80% on VSS; maps in `runs/images` | top-final-10, 677e4ff |
 | top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-10 and slice-eco-1 |
-| top sign-off | SIGNOFF PASS | TOP_SIGNOFF_RESULT | top-final-10, 677e4ff (`runs/signoff.csv`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC with 0 violations in the 253 of 1,265 windows that the deck drew, levels, IR, gate simulation, equivalence, mutants); slack, electrical, clocks, routing and LVS wells fail, and structure and crossings failed on the configuration, since corrected | top-final-10, 677e4ff (`runs/signoff.csv`) |
 | flat timing across the hierarchy | met | fails: setup -74.1 ps at SS (func, bist), hold -23.4 ps at SS and -10.8 ps at FF, shift hold -12.5 ps | `make flat-timing` on top-final-10 and slice-eco-1 |
 | block placed instances | about 199,000 | 240,043, 20.6% over (top 51,443 placed, 13,252 of them taps; slice 23,575) | `make counts`, top-final-10 and slice-eco-1 |
 | SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-10 and slice-eco-1 |
