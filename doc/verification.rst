@@ -156,11 +156,9 @@ last 128 shifts, so a chain that mixes the two clocks loses a stage and
 fails. Lengths and parities come from the chain reports of the stitch. The
 run prints ``SCAN PASS``, or ``SCAN FAIL`` with the chain and the bit.
 ``make scan-top-bad`` bypasses the middle stage of chain 17 in a copy of
-the netlist and passes only when the simulation fails. The top is not
-routed yet, so the run below used its placed netlist of top-place-6 (``make
-netlist-top-place``, then ``TOP_SCAN_NETLIST=build/scan_top/3_place.v``)
-with the routed slice. It takes about six and a half minutes, nearly all
-of it in building the Verilator model.
+the netlist and passes only when the simulation fails. The run below used
+the final netlists of top-final-10 and slice-eco-1. It takes about six and
+a half minutes, nearly all of it in building the Verilator model.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +175,7 @@ of it in building the Verilator model.
      - pass
    * - 16, top core registers
      - ``clk``
-     - 5,469
+     - 5,503
      - inverted
      - pass
    * - 17, APB registers
@@ -186,9 +184,14 @@ of it in building the Verilator model.
      - true
      - pass
 
+The placed netlist of top-place-6 passed in the same way before the top
+was routed (``make netlist-top-place``, then
+``TOP_SCAN_NETLIST=build/scan_top/3_place.v``).
+
 ``make scan-slice`` simulates the slice's two chains alone in the same
 way. On the final netlist of slice-route-2 both chains of 1,328 stages
-pass.
+pass; slice-eco-1's final netlist was shifted only inside ``make
+scan-top`` (chains 0 to 15 above), not alone.
 
 The netlists are simulated without delays, so hold along the chains is
 left to the shift mode's timing checks, and capture is not simulated.
