@@ -73,6 +73,8 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 # Placement: operand control drivers held by their pins during global placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/guide.tcl
+# The memory return's data and mask registers are packed at the east end of the band too
+export GUIDE_MEMORY_RETURN ?= 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/guide_release.tcl
 
 # Clock tree and repair: port budgets are read again once the tree is built. The slices'
@@ -84,7 +86,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -ba
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# A leaf clock driver further than this from the centre of its sinks is moved to them
+export CLOCK_LEAF_LIMIT = 25
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 
 # Routing: signals M2 to M7, M8 and M9 for power. Slew keeps 30% to spare for extraction.
@@ -92,6 +96,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SLEW_MARGIN = 30
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# Slew is repaired again once timing repair on the global routes has moved buffers
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/common/connect_supplies.tcl
 # The router's rounds are capped: in top-route-8 the last 53 misses, all signal wires
 # against the M3 landing of the grid's M2 to M7 via stacks, stayed through five rounds, and

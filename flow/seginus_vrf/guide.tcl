@@ -1,6 +1,7 @@
 # Placement guidance ahead of global placement
-# The registers that drive the operand control outputs are packed next to their pins and
-# held while the global placer runs. guide_release.tcl lets them go again afterwards, so
+# The registers that drive the operand control outputs are packed next to their pins, and
+# the held memory returns' data and mask registers at the east end of the band, and both
+# are held while the global placer runs. guide_release.tcl lets them go again afterwards, so
 # that legalizing and repair can still move them. Fences were tried first, but the
 # global placer's density target came out negative inside them and it diverged (GPL-0304).
 set block [ord::get_db_block]
@@ -88,9 +89,9 @@ proc cells_on {net} {
 }
 
 # Each control output's driver goes into the lower end of the channel above its pin.
-# The ALU write control and the memory-return holding stage are left to the placer:
-# their registers feed the scoreboard and the collector entries in the middle of the
-# band in the next cycle, and held by their pins they cost those paths 150 to 300 ps.
+# The ALU write control and the memory-return row fields are left to the placer: their
+# registers feed the scoreboard and the collector entries in the middle of the band in
+# the next cycle, and held by their pins they cost those paths 150 to 300 ps.
 set edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -118,3 +119,35 @@ dict for {channel insts} $channels {
     [format "control channel at %.1f um" [expr {double($x0) / $dbu}]]
 }
 
+# The held returns' data and mask registers take the port straight from the east pins,
+# 550 ps into the cycle, and feed only the memory bus register. Left to the placer they
+# spread along the band and missed by 70 ps after the tree, so they are packed at the
+# east end of the band, in the order of their pins from south to north.
+# GUIDE_MEMORY_RETURN = 0 leaves them to the placer, as in run 10.
+if {![info exists ::env(GUIDE_MEMORY_RETURN)] || $::env(GUIDE_MEMORY_RETURN)} {
+  set core [$block getCoreArea]
+  set band_bottom 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  set keyed {}
+  set area 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {mem_wr_data*} [$bterm getName]] && ![string match {mem_wr_mask*} [$bterm getName]]} {
+      continue
+    }
+    set pin_y [[$bterm getBBox] yMin]
+    foreach inst [cells_on [$bterm getNet]] {
+      if {[string match {u_write_arb.g_slot*} [$inst getName]]} {
+        lappend keyed [list $pin_y $inst]
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+  }
+  set return_width [expr {int($area / (0.6 * ([$core yMax] - $band_bottom)))}]
+  pack [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}] \
+    [expr {[$core xMax] - $return_width}] $band_bottom [$core xMax] [$core yMax] "memory return registers"
+}
