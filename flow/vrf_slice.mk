@@ -69,9 +69,9 @@ route-slice: grt-slice
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run ECO_SPEF=$(SLICE_RESULTS)/5_5_eco.spef \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
 	grep -q "FLW-0790" $(SLICE_LOGS)/5_5_eco_extract.log
-	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run ECO_STEP=hold ECO_SPEF=$(SLICE_RESULTS)/5_5_eco.spef \
-	  RUN_SCRIPT=$(SLICE_DIR)/clock_sink_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_hold
-	grep -q "FLW-076[89]" $(SLICE_LOGS)/5_6_eco_hold.log
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run ECO_STEP=timing ECO_SPEF=$(SLICE_RESULTS)/5_5_eco.spef \
+	  RUN_SCRIPT=$(SLICE_DIR)/clock_sink_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_timing
+	grep -q "FLW-076[89]" $(SLICE_LOGS)/5_6_eco_timing.log
 	@$(stage_cache) save $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS)
 
 final-slice: route-slice

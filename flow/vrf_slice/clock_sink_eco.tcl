@@ -12,9 +12,11 @@
 # from a path into a macro in the first trial (+3.7 to -2.4 ps at FF). The stage runs in
 # three sessions (vrf_slice.mk): ECO_STEP=move does the move; eco_extract.tcl extracts
 # the result in a session that never writes the database, since extraction drops the
-# router's patches; and ECO_STEP=hold reads that SPEF at both corners and, on a hold
-# miss, repairs hold in place to the flow's margin: only the new buffers are placed, and
-# the nets whose pins changed are routed again.
+# router's patches; and ECO_STEP=timing reads that SPEF at both corners and, on a setup
+# or hold miss, repairs that side in place to the flow's margin: only new and resized cells
+# are legalized, and the nets whose pins changed or whose cells moved or were resized are
+# routed again. The setup repair came with the slice's first build on another machine,
+# whose routed slice missed setup by 15.6 ps at SS where the recorded build had met it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
@@ -151,83 +153,109 @@ proc eco_move {block} {
   utl::info FLW 764 "[llength $moves] register clock pins moved to leaf nets; 5_route.odb rewritten"
 }
 
-proc eco_hold {block} {
-  # Hold on the extracted parasitics of the routed database, at both corners
+proc eco_timing {block} {
+  # Setup and hold on the extracted parasitics of the routed database, at both corners
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
-  set margin $::env(HOLD_SLACK_MARGIN)
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  set hold_margin $::env(HOLD_SLACK_MARGIN)
+  set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  utl::info FLW 765 [format "worst hold %.2f ps (repair margin %s ps)" $worst_hold $margin]
+  utl::info FLW 765 [format "worst setup %.2f ps, worst hold %.2f ps (repair margins %s and %s ps)" \
+    $worst_setup $worst_hold $setup_margin $hold_margin]
   # Only a miss starts a repair, which then works to the flow's margin; a second run of
   # the stage therefore leaves a repaired database as it is.
-  if {$worst_hold >= 0} {
-    utl::info FLW 769 "hold met; database unchanged"
+  if {$worst_setup >= 0 && $worst_hold >= 0} {
+    utl::info FLW 769 "setup and hold met; database unchanged"
     return
   }
-  if {1} {
-    # Pins of every net and places of every cell before the repair
-    set before_pins [dict create]
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  # Pins of every net, and master, status and place of every cell, before the repair
+  set before_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    remove_fillers
-    set status [dict create]
-    set place [dict create]
-    foreach inst [$block getInsts] {
-      dict set status [$inst getName] [$inst getPlacementStatus]
-      dict set place [$inst getName] [$inst getLocation]
+    dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  remove_fillers
+  set status [dict create]
+  set place [dict create]
+  set master [dict create]
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    dict set place [$inst getName] [$inst getLocation]
+    dict set master [$inst getName] [[$inst getMaster] getName]
+  }
+  # The flow's barred cells stay barred: a session that loads a database sets none, and a
+  # first trial of this stage put HB4xp67 delay cells on 180 input ports for hold, which
+  # moved the slice's input setup arcs by up to 125 ps. Each side is repaired only on its
+  # own miss, to its margin.
+  if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  global_route -start_incremental
+  if {$worst_setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$worst_hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+  # Only new and resized cells are legalized: every other cell is locked meanwhile
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $master $name] && [dict get $master $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $margin -verbose
-    detailed_placement
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $status $name]} {
-        $inst setPlacementStatus [dict get $status $name]
-      }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name]} {
+      $inst setPlacementStatus [dict get $status $name]
     }
-    set changed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set name [$net getName]
-      set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-      if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+  }
+  # A net is routed again when its pins changed, or when one of its cells moved or took
+  # another master, whose pins lie elsewhere
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+      eco_rip $net
+      incr changed
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {[dict get $place $inst_name] ne [$inst getLocation] ||
+          [dict get $master $inst_name] ne [[$inst getMaster] getName]} {
         eco_rip $net
         incr changed
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict get $place [$inst getName]] ne [$inst getLocation]} {
-          eco_rip $net
-          incr changed
-          break
-        }
+        break
       }
     }
-    utl::info FLW 766 "$changed nets routed again after the hold repair"
-    global_route -end_incremental
-    set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_hold_drc.rpt]
-    if {$violations > 0} {
-      utl::error FLW 767 "$violations routing violations after the hold repair"
-    }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
   }
+  utl::info FLW 766 "$changed nets routed again after the timing repair"
+  global_route -end_incremental
+  set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_timing_drc.rpt]
+  if {$violations > 0} {
+    utl::error FLW 767 "$violations routing violations after the timing repair"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  utl::info FLW 768 "hold repaired; 5_route.odb rewritten"
+  utl::info FLW 768 "setup and hold repaired; 5_route.odb rewritten"
 }
 
 switch -- $::env(ECO_STEP) {
   move { eco_move $block }
-  hold { eco_hold $block }
-  default { utl::error FLW 759 "ECO_STEP is move or hold, not $::env(ECO_STEP)" }
+  timing { eco_timing $block }
+  default { utl::error FLW 759 "ECO_STEP is move or timing, not $::env(ECO_STEP)" }
 }
