@@ -88,7 +88,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # A leaf clock driver further than this from the centre of its sinks is moved to them
 export CLOCK_LEAF_LIMIT = 25
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
 # Routing: signals M2 to M7, M8 and M9 for power. Slew keeps 30% to spare for extraction.

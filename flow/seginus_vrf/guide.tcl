@@ -46,8 +46,9 @@ proc free_spans {x0 y0 x1 y1} {
   return [lsort -integer -index 0 $spans]
 }
 
-# Cells packed into those spans, from the south up, and held
-proc pack {insts x0 y0 x1 y1 name} {
+# Cells packed into those spans, from the south up, and held. With a spread above 1, each
+# cell is followed by free sites for (spread - 1) times its width.
+proc pack {insts x0 y0 x1 y1 name {spread 1.0}} {
   set site 54
   set spans [free_spans $x0 $y0 $x1 $y1]
   set span 0
@@ -72,7 +73,8 @@ proc pack {insts x0 y0 x1 y1 name} {
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     lappend ::seginus_guided [$inst getName]
-    set x [expr {$x + $width}]
+    set gap [expr {int(ceil($width * ($spread - 1.0) / $site)) * $site}]
+    set x [expr {$x + $width + $gap}]
   }
   utl::info FLW 911 "$name: [llength $insts] cells held"
 }
@@ -122,7 +124,11 @@ dict for {channel insts} $channels {
 # The held returns' data and mask registers take the port straight from the east pins,
 # 550 ps into the cycle, and feed only the memory bus register. Left to the placer they
 # spread along the band and missed by 70 ps after the tree, so they are packed at the
-# east end of the band, in the order of their pins from south to north.
+# east end of the band, in the order of their pins from south to north. Packed tight (60%
+# of the rows' sites, top-cts-11), they left hold repair no room: its 745 buffers were
+# legalized up to 45 um away, and setup went from +10 to -218 ps on their paths. Each
+# register now keeps free sites for one and a half times its width beside it, over the
+# band's whole height.
 # GUIDE_MEMORY_RETURN = 0 leaves them to the placer, as in run 10.
 if {![info exists ::env(GUIDE_MEMORY_RETURN)] || $::env(GUIDE_MEMORY_RETURN)} {
   set core [$block getCoreArea]
@@ -147,7 +153,9 @@ if {![info exists ::env(GUIDE_MEMORY_RETURN)] || $::env(GUIDE_MEMORY_RETURN)} {
       }
     }
   }
-  set return_width [expr {int($area / (0.6 * ([$core yMax] - $band_bottom)))}]
+  set spread 2.5
+  set return_width [expr {int(1.3 * $area * $spread / ([$core yMax] - $band_bottom))}]
   pack [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}] \
-    [expr {[$core xMax] - $return_width}] $band_bottom [$core xMax] [$core yMax] "memory return registers"
+    [expr {[$core xMax] - $return_width}] $band_bottom [$core xMax] [$core yMax] \
+    "memory return registers" $spread
 }

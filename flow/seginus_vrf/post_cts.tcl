@@ -27,12 +27,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 seginus_report_leaf_slew 60
-# Hold: the memory return's data and mask registers now stand beside their east pins, so
-# their 2,112 port paths need about 70 ps of delay each at FF. With buffers only, hold
-# repair reached the resizer's buffer limit (RSZ-0060 at 9,025 buffers, top-cts-11a). The
-# kit's delay cells (HB*xp67, barred by the platform's *xp* rule) are freed for this
-# repair, and the limit is raised; the later stages bar them again for new cells.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Hold: the memory return's data and mask registers now stand beside their east pins, and
+# their clock arrives later than the reference register's at FF and earlier at SS, so their
+# port paths need delay at FF that SS cannot spare. The kit's delay cells were tried here
+# and put two HB4xp67 on each such path (107 ps at FF, 296 ps at SS), which took setup from
+# +10 to -84 ps; plain buffers, to a 10 ps margin, left -9.6 ps in an earlier trial. The
+# resizer's buffer limit is raised, since hold repair at a 20 ps margin reached it
+# (RSZ-0060 at 9,025 buffers).
 if {[catch {repair_timing_helper -max_buffer_percent 40} message]} {
   utl::warn FLW 796 "repair after the tree stopped: $message"
 }
