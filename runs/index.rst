@@ -187,3 +187,27 @@ area is the die. Records of each run are beside this file.
        left
      - 549.5 x 222.5 um
      - ``top_route.rst``
+   * - slice-rebuild-1
+     - e77990a
+     - ``vrf_slice``
+     - rebuilt from a clean checkout on a new machine, routed, GDS, whole
+       sign-off: SIGNOFF FAIL on slack
+     - -15.6 (sign-off, SS, 2 endpoints)
+     - -0.022 ns
+     - +2.75 (FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 9,070
+     - ``vrf_slice_route_2.rst``
+   * - slice-eco-2
+     - e6308df
+     - ``vrf_slice``
+     - slice-rebuild-1 with the setup and hold ECO after routing, GDS, whole
+       sign-off: SIGNOFF PASS
+     - +12.3 (sign-off, SS)
+     - 0
+     - +2.76 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 9,070
+     - ``vrf_slice_route_2.rst``

@@ -24,15 +24,15 @@ vrf_slice,bench_virus_from_ns,327
 vrf_slice,bench_virus_to_ns,8525
 vrf_slice,bench_wave32_per_kcycle,1000
 vrf_slice,bench_wave64_per_kcycle,500
-vrf_slice,cell_area_um2,3086.53
+vrf_slice,cell_area_um2,3074.3
 vrf_slice,core_area_um2,9006.94
 vrf_slice,die_area_um2,9069.93
 vrf_slice,excepted_endpoints,0
 vrf_slice,exceptions,6
-vrf_slice,hold_slack_ns,0.01
+vrf_slice,hold_slack_ns,0.002755
 vrf_slice,period_ns,1
-vrf_slice,power_mw,27.0478
-vrf_slice,setup_slack_ns,0.00635
+vrf_slice,power_mw,27.0641
+vrf_slice,setup_slack_ns,0.012322
 vrf_slice,synth_cells,19150
 vrf_slice,timed_endpoints,20760
-vrf_slice,wire_length_um,244892
+vrf_slice,wire_length_um,244366

@@ -101,3 +101,54 @@ and 2,397 corner spacing markers on M2 and M3, among others) and LVS (three
 wires of the database missing from the GDS), while timing, clocks and slack
 passed. The stage now extracts in a session of its own that never writes the
 database (``flow/common/eco_extract.tcl``).
+
+The slice rebuilt on a new machine (slice-rebuild-1, slice-eco-2)
+-----------------------------------------------------------------
+
+The machine was replaced and ``build/`` started empty, so ``make
+abstract-slice`` rebuilt the slice from a clean checkout of commit e77990a
+at the pinned thread counts (six for placement, eight from the tree on).
+The result is not the recorded slice-eco-1: the tree came out differently,
+no register hung on a branch net, and the flow's final report read::
+
+    [INFO FLW-0761] no register hangs on a clock branch net; database unchanged
+    [INFO FLW-0790] ECO EXTRACT worst setup -15.63 ps, worst hold 2.75 ps
+    tns max -53.48
+
+``signoff run signoff/vrf_slice.toml -j 4`` on that layout failed slack and
+the record check only (26 checks passed)::
+
+    FAIL  slack   setup/func/SS: -0.015634 ns (at least 0), out_entry_q[0]$_DFF_P_/QN to
+                  u_operand_out.g_operand[1].g_half[0].value[36]$_DFF_P_/D; 2 of 6526 endpoints miss
+    FAIL  record  setup_slack_ns: -0.015634, recorded as 0.00635 (within 0.02)
+
+This is the endpoint that run 10 of slice-route-2 had missed by 34.8 ps; its
+margin depends on how the tree balances the ungated registers, and placement
+and routing repeat only on the same machine. The ECO stage after the
+detailed route now repairs setup as well as hold (commit e6308df), each side
+only on its own miss and to its flow margin, with the flow's barred cells
+barred in the ECO session too::
+
+    [INFO FLW-0765] worst setup -15.63 ps, worst hold 2.75 ps (repair margins 10 and 10 ps)
+    [INFO RSZ-0051] Resized 7 instances: 0 up, 0 up match, 0 down, 7 VT
+    [INFO FLW-0766] 16 nets routed again after the timing repair
+
+A first version of the stage repaired hold to its margin as well, in a
+session that had not barred the platform's ``*xp*`` cells: it put HB4xp67
+delay cells on 180 input ports, which moved the slice's input setup arcs by
+up to 125 ps (``alu_wr_data[37]`` from -149.5 to -24.3 ps in the slow
+view). That layout was discarded before any view of it reached the top.
+
+After the ECO the final report reads +7.49 ps setup and +2.76 ps hold, and
+the slice's views changed from the pre-ECO ones by less than 1 ps in every
+value but one (the ``scan_en`` setup arc, 12.8 ps smaller). The whole
+sign-off run on it, ``signoff run signoff/vrf_slice.toml -j 4 --record``
+(slice-eco-2, figures in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS vrf_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +12.3 ps at SS, hold +2.76 ps at FF, 27.06 mW at the
+power-virus load, DRC clean in the 36 of 96 windows that the deck drew, and
+IR drop of 1.87 mV on VDD and 1.88 mV on VSS (0.27%; maps
+``runs/images/vrf_slice_ir_VDD.png`` and ``vrf_slice_ir_VSS.png``, from
+``scripts/ir_map.py`` on the run's voltage tables).
