@@ -73,8 +73,11 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 # Placement: operand control drivers held by their pins during global placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/guide.tcl
-# The memory return's data and mask registers are packed at the east end of the band too
-export GUIDE_MEMORY_RETURN ?= 1
+# The memory return's data and mask registers can be packed at the east end of the band
+# too (GUIDE_MEMORY_RETURN = 1). Both trials of it failed: packed tight, the hold buffers
+# that their port paths need were legalized far off (-218 ps after the tree, top-cts-11);
+# spread, the east end overflowed at global route on the mem_wr_data nets (top-grt-11b).
+export GUIDE_MEMORY_RETURN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/guide_release.tcl
 
 # Clock tree and repair: port budgets are read again once the tree is built. The slices'

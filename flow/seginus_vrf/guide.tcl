@@ -1,7 +1,7 @@
 # Placement guidance ahead of global placement
-# The registers that drive the operand control outputs are packed next to their pins, and
-# the held memory returns' data and mask registers at the east end of the band, and both
-# are held while the global placer runs. guide_release.tcl lets them go again afterwards, so
+# The registers that drive the operand control outputs are packed next to their pins (and,
+# on request, the held memory returns' data and mask registers at the east end of the
+# band), and held while the global placer runs. guide_release.tcl lets them go again afterwards, so
 # that legalizing and repair can still move them. Fences were tried first, but the
 # global placer's density target came out negative inside them and it diverged (GPL-0304).
 set block [ord::get_db_block]
@@ -123,14 +123,14 @@ dict for {channel insts} $channels {
 
 # The held returns' data and mask registers take the port straight from the east pins,
 # 550 ps into the cycle, and feed only the memory bus register. Left to the placer they
-# spread along the band and missed by 70 ps after the tree, so they are packed at the
-# east end of the band, in the order of their pins from south to north. Packed tight (60%
-# of the rows' sites, top-cts-11), they left hold repair no room: its 745 buffers were
-# legalized up to 45 um away, and setup went from +10 to -218 ps on their paths. Each
-# register now keeps free sites for one and a half times its width beside it, over the
-# band's whole height.
-# GUIDE_MEMORY_RETURN = 0 leaves them to the placer, as in run 10.
-if {![info exists ::env(GUIDE_MEMORY_RETURN)] || $::env(GUIDE_MEMORY_RETURN)} {
+# spread along the band and missed by 70 ps after the tree in run 10. Packing them at the
+# east end of the band, in the order of their pins from south to north, was tried twice.
+# Packed tight (60% of the rows' sites, top-cts-11), they left hold repair no room: its
+# 6,909 buffers were legalized up to 45 um away, and setup went from +10 to -218 ps on
+# their paths. With free sites for one and a half times each register's width beside it
+# (top-cts-11b), global routing overflowed at the east end on the mem_wr_data nets. The
+# flow therefore leaves them to the placer (GUIDE_MEMORY_RETURN = 0, as in run 10).
+if {[info exists ::env(GUIDE_MEMORY_RETURN)] && $::env(GUIDE_MEMORY_RETURN)} {
   set core [$block getCoreArea]
   set band_bottom 0
   foreach inst [$block getInsts] {
