@@ -164,3 +164,75 @@ as run 9, and is the top that the sign-off runs read.
   The slice views were also rewritten between global
   route and the final report (the slice's ECO), so the top was repaired
   against views a few ps different from those it is judged by.
+
+Run 11: the tree's leaves, test_mode and the memory return registers
+---------------------------------------------------------------------
+
+Run 11 was built on a new machine from an empty ``build/``, over the slice
+slice-eco-2 (``vrf_slice_route_2.rst``), whose views differ from the
+rebuilt slice's pre-ECO views by under 1 ps except one ``scan_en`` arc. The
+top's flow gained three changes against run 10's misses (commits e77990a
+to cf9b7ae):
+
+* after the tree, each leaf clock driver that the legalizer left more than
+  25 um from the centre of its sinks is moved to them
+  (``flow/seginus_vrf/clock_leaves.tcl``, FLW-0791/0792); on run 10's tree
+  database this took the clock pins over 60 ps (TT estimate) from 130 to 44
+* ``test_mode`` gets a port buffer and slew repair with its case analysis
+  lifted (FLW-0795), since the flow's case analysis had kept both port
+  buffering and repair off the net that gave 2.37 ns at the slot clock gates
+* slew is repaired once more after timing repair on the global routes
+  (``flow/seginus_vrf/post_grt.tcl``)
+
+The memory return's data and mask registers, whose setup run 10 missed by
+88.7 ps, were tried packed at the band's east end by their pins:
+
+* Trials on the slice's placed views: useless for the tree, since the
+  placed slice has no clock tree and its clock pin gave 8.5 ns of slew at
+  the top. On the slice's tree-stage views instead: with the kit's HB delay
+  cells freed for hold repair, setup after the tree's repair went from +10
+  to -83.8 ps, since hold repair put two HB4xp67 on each memory return
+  path (107 ps at FF, 296 ps at SS). Those registers' clock arrives 36 ps
+  after the port budget's reference register at FF and 104 ps before it at
+  SS, so their port paths need delay at FF that SS cannot spare. The delay
+  cells stay barred.
+* top-cts-11 (packed tight, 60% of the rows' sites): setup repaired to
+  +10.3 ps and hold to its 10 ps margin, with 6,909 hold buffers (the
+  resizer's summary line says 745). Legalizing them moved cells by up to
+  45 um and the whole band's wire length by 10%, and setup fell to
+  -217.6 ps on ``u_write_arb.g_slot[0].data[973]``, a port path through
+  seven buffers. Global routing then ran its extra congestion rounds and
+  was stopped.
+* top-cts-11b (each register with free sites for 1.5 times its width
+  beside it, over the band's height): 6,515 hold buffers (summary line:
+  203), -115.2 ps after legalizing (+9% wire length). Global routing
+  (top-grt-11b) overflowed at the east end, where the ``mem_wr_data``
+  nets meet the packed registers: 3,858, 3,196 and 3,378 congested edges at
+  extra rounds 5, 10 and 15, all horizontal, at x 524 to 547 um. It was
+  stopped at round 20.
+* top-cts-11c (registers left to the placer, as in run 10, now the flow's
+  default): setup -40.5 ps after the tree's repair (735 endpoints; run 10:
+  -73.3 ps), hold met to its margin with 4,025 buffers, and legalizing
+  changed the wire length by under 1%.
+
+Run 11c is the one taken on:
+
+* Placement (top-place-11c; ``flow/seginus_vrf/placed_timing.tcl``, the
+  script of ``make placed-timing-top``, on its placed database: SS, ideal
+  clocks, before repair): worst slack -41.1 ps
+  (TNS -1.75 ns) on ``u_scoreboard.g_group[5].bits[30]``, and
+  ``scan_out[16]`` +229.6 ps; run 10 read -35.7 ps.
+* Clock tree (top-cts-11c): 2 of 639 leaf drivers moved (the tree left the
+  rest within 25 um of their sinks), ``test_mode`` on one port buffer,
+  setup -40.5 ps after repair, hold met with 4,025 buffers.
+* Global route (top-grt-11c): no overflow after its extra rounds (721,071
+  um). Setup repair on the global routes went from -98.6 to -38.2 ps (11
+  endpoints, -91.9 ps in all; run 10: -56.4 ps on 473 endpoints), and hold
+  repair then added 2,135 buffers in 31 minutes. The slew repair after them
+  (``post_grt.tcl``) found 255 slew misses and 9 capacitance misses. At the
+  end of the stage setup reads -77.3 ps (TNS -1.37 ns), hold +6.6 ps: the
+  worst path is ``mem_wr_data[423]`` through two wire buffers to
+  ``u_write_arb.g_slot[0].data[423]``, whose D pin sees 581 ps of slew on the
+  global routes after the slew repair. The repair had looked at that net
+  just before, so the incremental global route after it probably gave the
+  net a longer route than the repair assumed (not traced).

@@ -29,18 +29,18 @@ top are estimates.
 | operand latency, no conflict or pending row | at most 8 cycles | 7 | signoff bench, every run, in CI, e56c759 |
 | line and branch coverage, top | at least 90% | 98.8% and 97.6% | signoff coverage in CI, 69fae74 |
 | mutants caught, top, all and control | 85% and 70% | 27 of 30, 16 of 20 | signoff mutants in CI, 69fae74 |
-| slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-eco-1, e56c759 (`runs/signoff.csv`) |
-| slice setup and hold | met | +6.35 ps setup (SS), +10.0 ps hold (FF) | slice-eco-1, e56c759 |
-| slice clock slew and port skew (sign-off) | 60 ps and 50 ps | 32.4 ps worst slew, port skew within 50 ps (clocks passes), 301 ps mean latency | slice-eco-1, e56c759 |
-| slice IR drop at power-virus power | 0.8% (the slice's share) | 0.28% (1.96 mV) | slice-eco-1, e56c759 |
-| slice DRC, LVS, routing | clean | 0 DRC, LVS and routing pass | slice-eco-1, e56c759 |
-| slice power, power-virus run | (estimate in the plan) | 27.0 mW, 17.2 of it in the macros | slice-eco-1, e56c759 |
-| slice line and branch coverage, mutants | 90%, 85% and 70% | 100%, 100%, 27 of 30, 15 of 20 | slice-eco-1, e56c759 |
+| slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice-eco-2, e6308df (`runs/signoff.csv`) |
+| slice setup and hold | met | +12.3 ps setup (SS), +2.76 ps hold (FF) | slice-eco-2, e6308df |
+| slice clock slew and port skew (sign-off) | 60 ps and 50 ps | 29.0 ps worst slew, 16.0 ps port skew, 308 ps mean latency at SS | slice-eco-2, e6308df |
+| slice IR drop at power-virus power | 0.8% (the slice's share) | 0.27% (1.87 mV on VDD, 1.88 mV on VSS) | slice-eco-2, e6308df |
+| slice DRC, LVS, routing | clean | 0 DRC (36 of 96 windows drawn), LVS and routing pass | slice-eco-2, e6308df |
+| slice power, power-virus run | (estimate in the plan) | 27.1 mW, 17.2 of it in the macros | slice-eco-2, e6308df |
+| slice line and branch coverage, mutants | 90%, 85% and 70% | 100%, 100%, 27 of 30, 15 of 20 | slice-eco-2, e6308df |
 | slice clock insertion and skew (SS, no derate) | 250 ps and 60 ps (the plan's slice share) | 328.1 ps and 91.9 ps | `make clock-domain`, slice-eco-1 |
 | slice placed instances | about 23,000 | 23,575 with 1,467 taps | `make counts`, slice-eco-1 |
-| top setup at SS, placed, ideal clocks | no worse than -50 ps | -35.7 ps; the core chain's `scan_out[16]` +229.4 ps | top-place-10, 3eb9829 (`make placed-timing-top`) |
-| top setup and hold at global route (SS, FF) | met | -56.4 ps setup (473 endpoints), hold met | top-grt-10, 3eb9829 |
-| top global routing | no overflow | no overflow, 720,486 um | top-grt-10, 3eb9829 |
+| top setup at SS, placed, ideal clocks | no worse than -50 ps | -41.1 ps; the core chain's `scan_out[16]` +229.6 ps | top-place-11c, cf9b7ae (`flow/seginus_vrf/placed_timing.tcl`) |
+| top setup and hold at global route (SS, FF) | met | -77.3 ps setup (TNS -1.37 ns) after the last slew repair, -38.2 ps (11 endpoints) after setup repair; hold +6.6 ps | top-grt-11c, cf9b7ae |
+| top global routing | no overflow | no overflow, 721,071 um | top-grt-11c, cf9b7ae |
 | top detailed routing | no violation | 57 router markers, all against grid via landings on M3; the ECO removed 140 grid via cuts and left one marker | top-route-10, 677e4ff |
 | top setup and hold, routed (flow's final report) | met | -98.6 ps setup (TNS -13.8 ns), -10.7 ps hold | top-final-10, 677e4ff |
 | top setup and hold, routed (sign-off) | met | -88.7 ps setup at SS (448 endpoints), -3.2 ps at TT; hold -10.7 ps at FF, -4.1 ps at SS | top-final-10, 677e4ff |
