@@ -211,3 +211,30 @@ area is the die. Records of each run are beside this file.
      - 0 (router and sign-off DRC)
      - 9,070
      - ``vrf_slice_route_2.rst``
+   * - top-cts-11, top-cts-11b
+     - e77990a to fde8b00 (memory return registers packed at the east end)
+     - ``seginus_vrf``
+     - clock tree, global route stopped
+     - -217.6 and -115.2 after the tree's repair and legalizing
+     - 
+     - met, with 6,909 and 6,515 hold buffers
+     - top-grt-11b overflowed at the east end (3,196 to 3,858 congested
+       edges) and was stopped
+     - not run
+     - 549.5 x 222.5 um
+     - ``top_route.rst``
+   * - top-place-11c, top-cts-11c, top-grt-11c, top-route-11c, top-final-11c
+     - cf9b7ae (run with fde8b00 and the packing turned off, which cf9b7ae
+       makes the default)
+     - ``seginus_vrf``
+     - routed with the routing ECO, GDS, sign-off of slack, electrical,
+       clocks, routing and LVS only
+     - -41.1 placed, -40.5 after the tree, -77.3 at global route, -97.6 in
+       the final report, -102.4 in sign-off (SS)
+     - -1.37 ns at global route, -4.75 ns final report, -5.2 ns sign-off
+     - +6.6 at global route, -10.3 final report, -7.2 sign-off (FF)
+     - 0
+     - 13 router markers, cleared by the ECO (31 grid via cuts); sign-off
+       routing passes; DRC not run
+     - 549.5 x 222.5 um
+     - ``top_route.rst``, ``top_signoff.rst``

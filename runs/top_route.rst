@@ -236,3 +236,24 @@ Run 11c is the one taken on:
   global routes after the slew repair. The repair had looked at that net
   just before, so the incremental global route after it probably gave the
   net a longer route than the repair assumed (not traced).
+* Detailed route (top-route-11c, ten threads, 65 minutes, 23.9 GB at its
+  peak): 21,398, 6,133, 5,540, 641, 156, 90, 70, 69, 69, 14, 13 and 13
+  violations in rounds 0 to 11, against 57 left by run 10.
+* Routing ECO (``route_eco.tcl``): all 13 markers had a supply net on one
+  side; 31 grid via cuts on M2 to M4 were removed, none was a rail's last
+  stack, no signal net was routed again, and both supplies check connected::
+
+    [INFO FLW-0771] 13 violations in the router's report
+    [INFO FLW-0776] 31 grid vias removed, 0 markers left with their vias, 0 signal nets to route again
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+* Final (top-final-11c): GDS with the eight slice copies merged (126 MB). The
+  flow's final report, with the extracted parasitics read for each corner::
+
+    tns max -4754.60
+    worst slack max -97.59
+    worst slack min -10.27
+
+  Setup is 20 ps worse than at the end of global routing and about as bad
+  as run 10's at its worst endpoint (-98.6 ps), with a third of its total
+  (-13.8 ns); hold misses by 10.3 ps (run 10: 10.7 ps).

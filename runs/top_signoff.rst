@@ -111,3 +111,76 @@ shift the pattern through (``SCAN PASS``).
 ``make counts``: 240,043 placed instances in the block (top 51,443, of
 them 13,252 taps; each slice 23,575), 20.6% over the specification's
 estimate of about 199,000. ``make slvt-share``: 0 of 240,043.
+
+Run 11: checks of the routed top top-final-11c
+----------------------------------------------
+
+Inputs: the routed top top-final-11c (flow of commit cf9b7ae, flow variant
+``run11c``; ``runs/top_route.rst``) over the slice slice-eco-2 (SIGNOFF
+PASS), with the slice's views written from slice-eco-2, one corner a
+session. For time, the sign-off run on it was not a whole one: it ran
+``signoff run signoff/seginus_vrf.toml -j 10 --only
+slack,electrical,clocks,routing,lvs --out build/signoff/top_11c_only -D
+top=build/seginus_vrf/results/asap7/seginus_vrf/run11c``, with no pending
+row for the top while it ran. DRC, IR drop, power, the benches, gate
+simulation, equivalence, mutants and the other items were not run on this
+layout, so ``runs/signoff.csv`` keeps run 10's figures for the top::
+
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 66 pins over; worst u_collect_ctl.u_p1_gate.u_icg/SE 1.174 ns (at most 0.32),
+                 u_write_arb.g_slot[1].u_gate.u_icg/SE 1.174 ns; 43 at TT, 42 at FF
+    FAIL  slack        53 of 63 items passed
+            fail setup/func/SS: -0.10242 ns, mem_wr_data[380] to u_write_arb.g_slot[0].data[380]$_DFF_P_/D;
+                 287 of 14292 endpoints miss, by 5.215 ns in all
+            fail setup/func/TT: -0.019509 ns, the same path; 2 endpoints
+            fail hold/func/FF: -0.007225 ns, u_write_arb.g_slot[1].data[324]$_DFF_P_/QN to
+                 u_write_arb.mem_bus_data[324]$_DFF_P_/D; 18 of 14290 endpoints
+            fail hold/func/TT: -0.000436 ns, alu_wr_mask[28] to u_write_arb.alu_mask[28]$_DFF_P_/D; 1 endpoint
+            (bist and shift modes the same, shift without the setup misses)
+    FAIL  lvs          6 of 7 items passed
+            fail wells: 2280 n-wells reach no tap (fill every row): 516.456,120.69 um, ... (the same places as run 10)
+    PASS  routing      6 of 6 items passed
+    FAIL  clocks       21 of 24 items passed
+            fail slew/func/TT: 154.71 ps (at most 60), u_collect_ctl.out_fields[47]$_SDFF_PN0_/CLK; 14 of 5585 pins over
+            (shift and bist the same)
+    SIGNOFF FAIL seginus_vrf (not signed off): 1 passed; failed: lvs, slack, clocks, electrical; not run: (every other check)
+
+The run took 20 minutes on ten threads. Against run 10's whole run: setup is 13.7 ps worse at its worst endpoint
+but misses on 287 endpoints instead of 448 (5.2 ns in all instead of 11.5);
+hold misses by 7.2 ps instead of 10.7 at FF; routing passes (run 10 kept
+one marker); the slew misses fell from 311 pins (worst 2.37 ns) to 66
+(worst 1.17 ns), still on clock gate test enables; and the clock slew misses
+at TT fell from 117 pins (260 ps) to 14 (154.7 ps). The leaf driver move
+touched only 2 of 639 drivers in this run, so most of that change comes
+with the tree itself, which was built on a different placement. ``test_mode`` now has a
+port buffer (``test_mode_port_buf17026``, BUFx4), but that buffer drives 40
+loads on one net across the band: the slew repair after the tree did not
+split it, and the flow holds ``test_mode`` by case analysis again from
+there on, so no later repair looks at it. Why the repair after the tree
+left the net whole was not traced.
+
+Flat timing, clock domain, counts and scan on top-final-11c, with
+slice-eco-2::
+
+    FLAT TIMING FAIL: mode func at SS, setup WNS -131.0 ps TNS -12542.2 ps, hold WNS 20.8 ps TNS 0.0 ps
+    FLAT TIMING PASS: mode shift at SS, setup WNS 1666.2 ps TNS 0.0 ps, hold WNS 22.1 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode bist at SS, setup WNS -131.0 ps TNS -12542.2 ps, hold WNS 20.8 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode func at FF, setup WNS 19.2 ps TNS 0.0 ps, hold WNS -7.2 ps TNS -24.9 ps
+    FLAT TIMING PASS: mode shift at FF, setup WNS 1657.9 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode bist at FF, setup WNS 19.2 ps TNS 0.0 ps, hold WNS -7.2 ps TNS -24.9 ps
+
+    CLOCK DOMAIN FAIL: insertion 651.5 ps, skew 109.1 ps over 26883 sinks at SS (limits 600 ps and 100 ps)
+    CLOCK DOMAIN PASS: insertion 489.1 ps, skew 85.6 ps over 26883 sinks at TT
+    CLOCK DOMAIN PASS: insertion 399.9 ps, skew 79.8 ps over 26883 sinks at FF
+    CLOCK DOMAIN SLICE: insertion 345.9 ps from the slice pin (share 250 ps), skew 58.1 ps (share 60 ps) over 2672 sinks at SS
+
+    COUNTS PASS: 8 vrf_slice copies, 64 fakeregfile_128x64 macros, 238836 placed instances
+    SLVT SHARE PASS: 0.00% SLVT (0 of 238836 instances), limit 25%
+
+The worst flat setup endpoints are the memory return data registers
+(``u_write_arb.g_slot[0].data[380]`` -131.0 ps, ``data[423]`` -101.6 ps),
+29 ps worse than sign-off reads them through the slice's views; the FF hold
+misses are on the memory bus register (``u_write_arb.mem_bus_data[324]``
+-7.2 ps). ``make scan-top`` on the final netlists of both levels: all 18
+chains shift the pattern through (``SCAN PASS``). The top has 50,964
+placed instances (13,252 taps) and each slice 23,484.

@@ -10,10 +10,12 @@ macros each, 64 in all) under a top level (`seginus_vrf`).
 ![Top level](runs/images/seginus_vrf_place.png)
 
 The block is **not signed off**. The slice is: its whole `signoff` run on
-slice-eco-1 says SIGNOFF PASS (27 checks). The top is routed to a GDS over
-the eight slice copies (top-final-10) and has a whole `signoff` run of its
-own, which fails on setup timing and on the items listed below
-(`runs/top_route.rst`, `signoff/pending`).
+slice-eco-2, rebuilt from a clean checkout on this machine, says SIGNOFF
+PASS (27 checks). The top is routed to a GDS over the eight slice copies
+(top-final-11c); its checks of slack, electrical rules, clocks, routing and
+LVS fail or stay open on the items listed below (`runs/top_route.rst`,
+`runs/top_signoff.rst`, `signoff/pending`). Its last whole `signoff` run is
+that of run 10 (top-final-10).
 
 ## Targets
 
@@ -36,21 +38,24 @@ top are estimates.
 | slice DRC, LVS, routing | clean | 0 DRC (36 of 96 windows drawn), LVS and routing pass | slice-eco-2, e6308df |
 | slice power, power-virus run | (estimate in the plan) | 27.1 mW, 17.2 of it in the macros | slice-eco-2, e6308df |
 | slice line and branch coverage, mutants | 90%, 85% and 70% | 100%, 100%, 27 of 30, 15 of 20 | slice-eco-2, e6308df |
-| slice clock insertion and skew (SS, no derate) | 250 ps and 60 ps (the plan's slice share) | 328.1 ps and 91.9 ps | `make clock-domain`, slice-eco-1 |
-| slice placed instances | about 23,000 | 23,575 with 1,467 taps | `make counts`, slice-eco-1 |
+| slice clock insertion and skew (SS, no derate) | 250 ps and 60 ps (the plan's slice share) | 345.9 ps and 58.1 ps | `make clock-domain`, slice-eco-2 |
+| slice placed instances | about 23,000 | 23,484 with 1,467 taps | `make counts`, slice-eco-2 |
 | top setup at SS, placed, ideal clocks | no worse than -50 ps | -41.1 ps; the core chain's `scan_out[16]` +229.6 ps | top-place-11c, cf9b7ae (`flow/seginus_vrf/placed_timing.tcl`) |
 | top setup and hold at global route (SS, FF) | met | -77.3 ps setup (TNS -1.37 ns) after the last slew repair, -38.2 ps (11 endpoints) after setup repair; hold +6.6 ps | top-grt-11c, cf9b7ae |
 | top global routing | no overflow | no overflow, 721,071 um | top-grt-11c, cf9b7ae |
-| top detailed routing | no violation | 57 router markers, all against grid via landings on M3; the ECO removed 140 grid via cuts and left one marker | top-route-10, 677e4ff |
-| top setup and hold, routed (flow's final report) | met | -98.6 ps setup (TNS -13.8 ns), -10.7 ps hold | top-final-10, 677e4ff |
-| top setup and hold, routed (sign-off) | met | -88.7 ps setup at SS (448 endpoints), -3.2 ps at TT; hold -10.7 ps at FF, -4.1 ps at SS | top-final-10, 677e4ff |
+| top detailed routing | no violation | 13 router markers, each against a grid via; the ECO removed 31 grid via cuts and left none | top-route-11c, cf9b7ae |
+| top setup and hold, routed (flow's final report) | met | -97.6 ps setup (TNS -4.75 ns), -10.3 ps hold | top-final-11c, cf9b7ae |
+| top setup and hold, routed (sign-off) | met | -102.4 ps setup at SS (287 endpoints, -5.2 ns), -19.5 ps at TT; hold -7.2 ps at FF (18 endpoints), -0.4 ps at TT | top-final-11c, cf9b7ae (`--only slack,electrical,clocks,routing,lvs`) |
+| top slew, routed (sign-off) | 320 ps | 66 pins over at SS, worst 1.17 ns on clock gate test enables | top-final-11c, cf9b7ae (`--only`) |
+| top clock slew (sign-off, TT) | 60 ps | 154.7 ps, 14 of 5,585 clock pins over | top-final-11c, cf9b7ae (`--only`) |
+| top routing and LVS (sign-off) | clean | routing passes; LVS fails only its wells item (a `tool:` row) | top-final-11c, cf9b7ae (`--only`) |
 | top IR drop at power-virus power | 1.6% | 1.14% (7.96 mV, VDD), 0.80% on VSS; maps in `runs/images` | top-final-10, 677e4ff |
-| top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-10 and slice-eco-1 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC with 0 violations in the 253 of 1,265 windows that the deck drew, levels, IR, gate simulation, equivalence, mutants); slack, electrical, clocks, routing and LVS wells fail, and structure and crossings failed on the configuration, since corrected | top-final-10, 677e4ff (`runs/signoff.csv`) |
-| flat timing across the hierarchy | met | fails: setup -74.1 ps at SS (func, bist), hold -23.4 ps at SS and -10.8 ps at FF, shift hold -12.5 ps | `make flat-timing` on top-final-10 and slice-eco-1 |
-| block placed instances | about 199,000 | 240,043, 20.6% over (top 51,443 placed, 13,252 of them taps; slice 23,575) | `make counts`, top-final-10 and slice-eco-1 |
-| SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-10 and slice-eco-1 |
-| clock insertion and skew, whole domain | 600 ps and 100 ps | 663.8 ps and 163.7 ps at SS over 26,883 sinks (496.1 and 126.8 at TT, 402.1 and 107.2 at FF) | `make clock-domain` on top-final-10 |
+| top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-11c and slice-eco-2 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC with 0 violations in the 253 of 1,265 windows that the deck drew, levels, IR, gate simulation, equivalence, mutants); slack, electrical, clocks, routing and LVS wells fail, and structure and crossings failed on the configuration, since corrected | top-final-10, 677e4ff (`runs/signoff.csv`), the last whole run; top-final-11c had only the `--only` run above |
+| flat timing across the hierarchy | met | fails: setup -131.0 ps at SS (func, bist; TNS -12.5 ns), hold -7.2 ps at FF; shift passes | `make flat-timing` on top-final-11c and slice-eco-2 |
+| block placed instances | about 199,000 | 238,836, 20.0% over (top 50,964 placed, 13,252 of them taps; slice 23,484) | `make counts`, top-final-11c and slice-eco-2 |
+| SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-11c and slice-eco-2 |
+| clock insertion and skew, whole domain | 600 ps and 100 ps | 651.5 ps and 109.1 ps at SS over 26,883 sinks; 489.1 and 85.6 at TT, 399.9 and 79.8 at FF pass | `make clock-domain` on top-final-11c |
 
 ## Status
 
@@ -68,45 +73,47 @@ Closed: the interface specification, the reference model and the
 self-checking testbench; the RTL of both levels with the bench passing and
 the three bench goals met; coverage and mutants above their bars at both
 levels; the slice routed to GDS and signed off (SIGNOFF PASS on
-slice-eco-1, after a scripted ECO moved the one register that the tree
-builder had hung on a branch net and repaired the hold that the move cost);
-every path of the placed top within the placement target (top-place-10);
-the top routed to a GDS with its whole `signoff` run recorded; the
-project's SLVT share, count and slice fit checks, the scan shift
-simulation of the final netlists of both levels (all 18 chains), and the
-four-state reset check, each seen to fail on a bad input; the IR maps of
-both levels from the power-virus run (`runs/images`).
+slice-eco-2, rebuilt from a clean checkout on a new machine, after the
+scripted ECO after routing repaired the 15.6 ps of setup that the rebuild
+missed); every path of the placed top within the placement target
+(top-place-11c); the top routed to a GDS with no router marker left
+(top-final-11c); the project's SLVT share, count and slice fit checks,
+the scan shift simulation of the final netlists of both levels (all 18
+chains), and the four-state reset check, each seen to fail on a bad input;
+the IR maps of both levels from the power-virus run (`runs/images`; the
+top's from run 10).
 
-Open, each listed in `signoff/pending` with its figure: setup and hold
-of the routed top (sign-off: -88.7 ps setup at SS on the memory return registers, hold -10.7
-ps at FF), and with it the flat timing across the hierarchy (-74.1 ps
-setup, -23.4 ps hold); the slew on the scan enable net of the write
-arbitration's slot clock gates (2.37 ns against 0.32 ns, 311 pins); clock
-slew at TT on 117 of the top's clock pins (260 ps against 60 ps); the
-whole clock domain's insertion and skew (663.8 ps and 163.7 ps at SS
-against 600 and 100 ps), and the slice's insertion against its plan share
-(328 ps against 250 ps); one router marker left in the top (an M3 spacing
-to a grid via that is the last stack of its rail piece); the top's wells
-item, where `signoff` itself reports n-wells inside the hardened slices
-that it does not check (a `tool:` row; the slice's own run on the same
-GDS passes wells and LVS and stands in); `make signoff`, which has not
-run end to end. The block's instance count is 20.6% above the
-specification's estimate of about 199,000 (an estimate, not a limit), and
-13,252 of the top's 51,443 instances are taps.
+Open, each listed in `signoff/pending` with its figure: setup and hold of
+the routed top (top-final-11c: -102.4 ps setup at SS on the memory return
+registers, 287 endpoints; hold -7.2 ps at FF), and with it the flat timing
+across the hierarchy; the slew on the clock gates' test enables, which the
+`test_mode` port buffer drives 40 at a time (1.17 ns against 0.32 ns, 66
+pins); clock slew at TT on the top's clock pins; the whole clock domain's
+insertion and skew at SS (651.5 ps and 109.1 ps against 600 and 100 ps;
+TT and FF pass), and the slice's insertion against its plan share (346 ps
+against 250 ps); the top's wells item, where `signoff` itself reports
+n-wells inside the hardened slices that it does not check (a `tool:` row;
+the slice's own run passes wells and LVS and stands in); `make signoff`,
+which has not run end to end. The block's instance count is 20.0% above
+the specification's estimate of about 199,000 (an estimate, not a limit),
+and 13,252 of the top's 50,964 instances are taps.
 
-The recorded top run (top-final-10) also failed two items that came from
-the sign-off configuration and not from the design: the qualified APB
-crossing named the RTL's registers, which the final netlist names after
-the outputs they drive, and the inputs that the interface leaves unread
-(the byte address bits and reserved operation bits) were not listed.
-Both are corrected in `signoff/seginus_vrf.toml`, and a run with `--only
-structure,crossings` on the same layout passes them.
+The routed top of run 11 has had only part of a sign-off run (slack,
+electrical rules, clocks, routing and LVS); its DRC, IR drop, power,
+benches, gate simulation, equivalence and the rest were not run on it, and
+the top's figures in `runs/signoff.csv` are still run 10's
+(`runs/top_signoff.rst`).
 
-The top's timing and electrical misses need another pass through the top's
-flow: the scan enable tree of the slot clock gates and the clock tree's
-leaf slews after the tree, and the memory return registers, which take
-`mem_wr_*` 550 ps into the cycle and sit far from their pins in run 10's
-placement.
+Weaknesses found on the way: the slice's placement and routing repeat only
+on the same machine, so a rebuild can land on a different tree (the
+rebuilt slice missed setup by 15.6 ps where the recorded one had +6.35 ps,
+and the ECO stage after routing now repairs setup as well as hold); the
+memory return registers, which take `mem_wr_*` 550 ps into the cycle, stay
+the top's worst setup paths, and both attempts to pack them by their pins
+failed (hold buffers with no room, then congestion at the east end;
+`runs/top_route.rst`); the slew repair after the global route's hold
+repair leaves long nets on those paths (581 ps at a D pin on the global
+routes).
 
 ## Using the repository
 
