@@ -146,8 +146,8 @@ repair) and `bumps-top`; the checks `flat-timing`,
 `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`,
 `scan-top`, `xcheck`, each with a `-bad` twin; `picture-slice`,
 `picture-top`, `picture-top-final`. `route-slice` runs the slice's clock
-sink and hold ECO after its detailed route, in three sessions (move,
-extraction, hold). Placement and routing run at pinned thread counts (six
+sink ECO and its setup and hold repair after the detailed route, in three
+sessions (move, extraction, timing). Placement and routing run at pinned thread counts (six
 and eight for the slice, six and ten for the top), since their results
 repeat only at a fixed count.
 
