@@ -197,9 +197,9 @@ The memory return's data and mask registers, whose setup run 10 missed by
   SS, so their port paths need delay at FF that SS cannot spare. The delay
   cells stay barred.
 * top-cts-11 (packed tight, 60% of the rows' sites): setup repaired to
-  +10.3 ps and hold to its 10 ps margin, with 6,909 hold buffers (the
-  resizer's summary line says 745). Legalizing them moved cells by up to
-  45 um and the whole band's wire length by 10%, and setup fell to
+  +10.3 ps and hold to its 10 ps margin, with 6,909 hold buffers counted
+  in the database (the resizer's summary line says 745). Legalizing them moved cells by up to
+  45 um and the design's estimated wire length by 10%, and setup fell to
   -217.6 ps on ``u_write_arb.g_slot[0].data[973]``, a port path through
   seven buffers. Global routing then ran its extra congestion rounds and
   was stopped.
@@ -208,8 +208,8 @@ The memory return's data and mask registers, whose setup run 10 missed by
   203), -115.2 ps after legalizing (+9% wire length). Global routing
   (top-grt-11b) overflowed at the east end, where the ``mem_wr_data``
   nets meet the packed registers: 3,858, 3,196 and 3,378 congested edges at
-  extra rounds 5, 10 and 15, all horizontal, at x 524 to 547 um. It was
-  stopped at round 20.
+  extra rounds 5, 10 and 15; the entries read from the report were all
+  horizontal, at x 524 to 547 um. It was stopped at round 20.
 * top-cts-11c (registers left to the placer, as in run 10, now the flow's
   default): setup -40.5 ps after the tree's repair (735 endpoints; run 10:
   -73.3 ps), hold met to its margin with 4,025 buffers, and legalizing
