@@ -42,8 +42,15 @@ grt-top: cts-top
 # Detailed routing: ten threads, pinned, so that a run repeats
 TOP_ROUTE_CORES ?= 10
 # The violations that the router leaves are cleared by a scripted ECO on the routed
-# database (route_eco.tcl), once for each detailed route.
+# database (route_eco.tcl), once for each detailed route. Then the routed database is
+# extracted, slew, setup and hold are repaired on those parasitics (timing_eco.tcl), and
+# what that route leaves is cleared in the same way. The marker files say which steps are
+# done for the current detailed route; a changed ECO script is rerun by removing them.
+TOP_LOGS := $(TOP_WORK)/logs/asap7/seginus_vrf/$(TOP_VARIANT)
 TOP_ECO_DONE = $(TOP_RESULTS)/5_route_eco.done
+TOP_TIMING_DONE = $(TOP_RESULTS)/5_route_timing.done
+# Hold margin of the timing ECO, in ps (timing_eco.tcl says why it is below the flow's)
+TOP_ECO_HOLD_MARGIN ?= 0
 route-top: grt-top
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_DONE) ]; then \
@@ -53,6 +60,19 @@ route-top: grt-top
 	  touch $(TOP_ECO_DONE); \
 	fi
 	test -f $(TOP_ECO_DONE)
+	if [ ! -f $(TOP_TIMING_DONE) ] || [ $(TOP_ECO_DONE) -nt $(TOP_TIMING_DONE) ]; then \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_5_eco.spef \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract && \
+	  grep -q "FLW-0790" $(TOP_LOGS)/5_5_eco_extract.log && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_5_eco.spef \
+	    ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/timing_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_timing && \
+	  grep -q "FLW-080[39]" $(TOP_LOGS)/5_6_eco_timing.log && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_7_route_eco && \
+	  grep -q "FLW-07\(72\|78\)" $(TOP_LOGS)/5_7_route_eco.log && \
+	  touch $(TOP_TIMING_DONE); \
+	fi
+	test -f $(TOP_TIMING_DONE)
 
 final-top: route-top
 	$(TOP_ORFS) finish

@@ -32,7 +32,9 @@ while {[gets $file line] >= 0} {
     set sources {}
   } elseif {[regexp {srcs: (.*)$} $line -> text]} {
     set sources {}
-    foreach item $text {
+    # Split on blanks, not read as a Tcl list, which would drop the backslashes of escaped
+    # bus names (mem_bus_data\[132\])
+    foreach item [split [string trim $text]] {
       if {[regexp {^net:(.*)$} $item -> name]} {
         lappend sources $name
       }

@@ -1,0 +1,245 @@
+# Timing and slew repair of the routed top, on its extracted parasitics.
+#
+# top-final-11c came out of detailed routing with -102.4 ps of setup at SS (sign-off), all
+# on the memory return's port paths into the write slots, whose last wires reached the
+# registers with 510 ps of slew, and with 66 pins over the 320 ps slew limit, the worst
+# the clock gates' test enables behind the test_mode port buffer (1.17 ns). The flow's
+# repairs ran on placement and global-route estimates, and the repair after the tree left
+# the test_mode net on one BUFx4 with 39 loads across the band (its cause is not traced).
+#
+# The tree's leaf nets also reach registers far from their drivers: in top-final-11c,
+# 14 clock pins saw 62 to 155 ps of slew at TT against the specification's 60 ps, each
+# 63 to 126 um from its leaf buffer and within 1 to 19 um of another leaf buffer of the
+# same gated clock, which the tree builder had balanced with it.
+#
+# This stage reads the SPEF that eco_extract.tcl wrote at both corners, and then:
+#   - moves each register clock pin that stands further than twice CLOCK_LEAF_LIMIT from
+#     its leaf buffer to the nearest leaf net of the same gated clock, when that one's
+#     buffer is at most half as far and the net has fewer than 24 pins
+#   - repairs slew and capacitance with test_mode's case analysis lifted, so that
+#     its net is repaired too, and sets the case analysis again
+#   - repairs setup, then hold, each only on its own miss, to the flow's margins
+#   - legalizes only new and resized cells, routes again every net whose pins changed or
+#     whose cells moved or took another master, and fills the rows again
+# With every slew, capacitance, setup and hold check met, the database is left as it was.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+# Hold is repaired to ECO_HOLD_SLACK_MARGIN, not the flow's 10 ps: at 10 ps the first
+# trial of this stage put 1,113 hold buffers into the band's centre (869 endpoints), and
+# the detailed router then stalled at 3,040 violations there after eleven rounds.
+set hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+
+proc eco_electrical_count {} {
+  unset_case_analysis [get_ports test_mode]
+  # No fanout limit is set (Liberty and SDC have none), and OpenSTA's fanout count crashes
+  # without one
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports test_mode]
+  return $count
+}
+
+source [file join $::env(PROJECT_DIR) flow seginus_vrf clock_leaves.tcl]
+
+# The gated clock of a leaf net, from the tree builder's names
+proc eco_clock_of_leaf {net} {
+  if {[regexp {^clknet_.*leaf_(?:[0-9]+_)?(.*)$} [$net getName] -> clock]} {
+    return $clock
+  }
+  return ""
+}
+
+proc eco_distance_um {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Register clock pins far from their leaf buffer, each with the leaf net to move it to
+proc eco_far_clock_sinks {limit_um max_pins} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {![string match clknet* [$net getName]]} {
+      continue
+    }
+    set leaf [seginus_leaf_sinks $net]
+    set clock [eco_clock_of_leaf $net]
+    if {$leaf eq "" || $clock eq ""} {
+      continue
+    }
+    lassign $leaf driver sinks
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+      }
+    }
+    dict lappend leaves $clock [list $net [list $x $y] $sinks]
+  }
+  set moves {}
+  set pins [dict create]
+  dict for {clock nets} $leaves {
+    foreach entry $nets {
+      dict set pins [[lindex $entry 0] getName] [llength [[lindex $entry 0] getITerms]]
+    }
+    foreach entry $nets {
+      lassign $entry net place sinks
+      foreach iterm $sinks {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        set distance [eco_distance_um $place [list $x $y]]
+        if {$distance <= $limit_um} {
+          continue
+        }
+        set best ""
+        foreach other $nets {
+          lassign $other other_net other_place
+          if {$other_net eq $net || [dict get $pins [$other_net getName]] >= $max_pins} {
+            continue
+          }
+          set d [eco_distance_um $other_place [list $x $y]]
+          if {$best eq "" || $d < $best_distance} {
+            set best $other_net
+            set best_distance $d
+          }
+        }
+        if {$best ne "" && 2 * $best_distance <= $distance} {
+          lappend moves [list $iterm $net $best $distance $best_distance]
+          dict incr pins [$best getName]
+        }
+      }
+    }
+  }
+  return $moves
+}
+
+proc eco_report {label} {
+  utl::info FLW 800 [format "%s: worst setup %.2f ps, worst hold %.2f ps, setup TNS %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+
+eco_report "before the ECO"
+set sink_moves [eco_far_clock_sinks [expr {2 * $::env(CLOCK_LEAF_LIMIT)}] 24]
+utl::info FLW 804 "[llength $sink_moves] register clock pins to move to a nearer leaf net"
+set electrical [eco_electrical_count]
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 801 "$electrical slew and capacitance misses, test_mode free"
+if {![llength $sink_moves] && $electrical == 0 && $worst_setup >= 0 && $worst_hold >= 0} {
+  utl::info FLW 809 "clock pins, slew, capacitance, setup and hold met; database unchanged"
+  exit
+}
+
+# Pins of every net, and master, status and place of every cell, before the repair
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+remove_fillers
+set status [dict create]
+set place [dict create]
+set master [dict create]
+foreach inst [$block getInsts] {
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  dict set place [$inst getName] [$inst getLocation]
+  dict set master [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+foreach move $sink_moves {
+  lassign $move iterm from to distance new_distance
+  $iterm disconnect
+  $iterm connect $to
+  utl::info FLW 805 [format "%s/%s moved from %s (%.1f um from its buffer) to %s (%.1f um)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$from getName] $distance [$to getName] $new_distance]
+}
+if {[llength $sink_moves]} {
+  eco_report "after the clock pin moves"
+}
+if {$electrical > 0} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  set_case_analysis 0 [get_ports test_mode]
+  eco_report "after slew repair"
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 40 -verbose
+  eco_report "after setup repair"
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 -verbose
+  eco_report "after hold repair"
+}
+
+# Only new and resized cells are legalized: every other cell is locked meanwhile
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $master $name] && [dict get $master $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status $name]} {
+    $inst setPlacementStatus [dict get $status $name]
+  }
+}
+check_placement -verbose
+
+# A net is routed again when its pins changed, or when one of its cells moved or took
+# another master, whose pins lie elsewhere
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+    eco_rip $net
+    incr changed
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {[dict get $place $inst_name] ne [[$iterm getInst] getLocation] ||
+        [dict get $master $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+      eco_rip $net
+      incr changed
+      break
+    }
+  }
+}
+utl::info FLW 802 "$changed nets routed again after the repair"
+global_route -end_incremental
+set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -repair_pdn_vias $::env(REPAIR_PDN_VIA_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+filler_placement $::env(FILL_CELLS)
+global_connect
+source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The router's report replaces the first route's, so that the routing ECO (route_eco.tcl)
+# clears what this route leaves
+utl::info FLW 803 "repaired; $violations routing violations; 5_route.odb rewritten"
