@@ -19,8 +19,9 @@
 #   - repairs slew and capacitance with test_mode's case analysis lifted, so that
 #     its net is repaired too, and sets the case analysis again
 #   - repairs setup, then hold, each only on its own miss, to the flow's margins
-#   - legalizes only new and resized cells, routes again every net whose pins changed or
-#     whose cells moved or took another master, and fills the rows again
+#   - legalizes only new and resized cells, routes again globally every net whose pins
+#     changed or whose cells moved or took another master, then routes every signal net
+#     in detail from its guide, and fills the rows again
 # With every slew, capacitance, setup and hold check met, the database is left as it was.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -232,8 +233,21 @@ foreach net [$block getNets] {
     }
   }
 }
-utl::info FLW 802 "$changed nets routed again after the repair"
+utl::info FLW 802 "$changed nets changed by the repair, routed again globally"
 global_route -end_incremental
+# The detailed router then routes every signal net afresh from its guides. Routed on top
+# of the kept wires, the changed nets left 3,040 and 2,709 violations after eleven rounds
+# in the first two trials of this stage (2,878 and 773 nets changed), each stalled from
+# the fourth round on in the band's centre; the first route of the same design, from
+# guides alone, ended with 13.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    eco_rip $net
+    incr rerouted
+  }
+}
+utl::info FLW 806 "wires of all $rerouted signal nets removed; their guides are kept"
 set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt \
   -repair_pdn_vias $::env(REPAIR_PDN_VIA_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 filler_placement $::env(FILL_CELLS)
