@@ -11,6 +11,8 @@
 #     routes them again, and must then report nothing
 #   - a grid via that is the last stack of its rail piece stays, since removing it
 #     would leave the rail unpowered; its marker is left and counted
+#   - a Recheck marker (one net, an area the router left unchecked) is logged and left
+#     to sign-off's routing and LVS checks
 # Each removed via is logged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -133,9 +135,19 @@ set bloat [expr {int(0.05 * $dbu)}]
 set removed 0
 set kept 0
 set signal_nets [dict create]
+set rechecks 0
 foreach marker $markers {
   lassign $marker type sources box layer
   lassign $box x1 y1 x2 y2
+  # A Recheck marker names one net and no second shape: the router left that area
+  # unchecked in its last round. Routing the net again ran the router over the whole top
+  # for over twenty minutes with no end in sight (top-route-12), so the marker is logged
+  # and left to sign-off's routing and LVS checks, which read the layout itself.
+  if {$type eq "Recheck"} {
+    utl::warn FLW 784 "Recheck marker of [join $sources] at ($x1, $y1) on $layer left to sign-off"
+    incr rechecks
+    continue
+  }
   set mx1 [expr {int(round($x1 * $dbu)) - $bloat}]
   set my1 [expr {int(round($y1 * $dbu)) - $bloat}]
   set mx2 [expr {int(round($x2 * $dbu)) + $bloat}]
@@ -246,7 +258,7 @@ foreach marker $markers {
     }
   }
 }
-utl::info FLW 776 "$removed grid vias removed, $kept markers left with their vias, [dict size $signal_nets] signal nets to route again"
+utl::info FLW 776 "$removed grid vias removed, $kept markers left with their vias, $rechecks Recheck markers left, [dict size $signal_nets] signal nets to route again"
 
 # Every rail piece must still reach the straps
 proc eco_check_grid {} {
