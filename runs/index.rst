@@ -238,3 +238,19 @@ area is the die. Records of each run are beside this file.
        routing passes; DRC not run
      - 549.5 x 222.5 um
      - ``top_route.rst``, ``top_signoff.rst``
+   * - top-eco-12 (three trials), top-final-12
+     - 486f36c to f66fa59 (timing ECO after routing), on top-route-11c
+     - ``seginus_vrf``
+     - routed, timing ECO, routed afresh, routing ECO, GDS; sign-off of
+       slack, electrical, clocks, routing and LVS only
+     - -93.9 before the ECO and -9.7 after its repair (its own timing);
+       -131.4 in the final report, -137.3 in sign-off (SS)
+     - -16.5 ps after the ECO's repair; -3.29 ns final report, -3.74 ns
+       sign-off (120 endpoints)
+     - +0.03 after the ECO's repair; -3.3 final report and sign-off (FF)
+     - 0
+     - trials 1 and 2 stalled at 3,040 and 2,709 router violations; trial
+       3 (fresh route) 19, cleared by the routing ECO except five Recheck
+       markers left to sign-off
+     - 549.5 x 222.5 um
+     - ``top_route.rst``, ``top_signoff.rst``

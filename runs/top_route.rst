@@ -257,3 +257,109 @@ Run 11c is the one taken on:
   Setup is 20 ps worse than at the end of global routing and about as bad
   as run 10's at its worst endpoint (-98.6 ps), with a third of its total
   (-13.8 ns); hold misses by 10.3 ps (run 10: 10.7 ps).
+
+Run 12: timing ECO on the routed top
+------------------------------------
+
+Run 12 starts from top-route-11c's routed database (flow variant ``run12``,
+a copy of ``run11c`` up to ``5_route.odb`` after the routing ECO) and adds
+the timing ECO that ``route-top`` now runs after the routing ECO (commits
+486f36c and ce85195; ``flow/seginus_vrf/timing_eco.tcl``). Three sessions:
+``eco_extract.tcl`` extracts the routed database (FLW-0790), the timing ECO
+reads that SPEF at both corners, and ``route_eco.tcl`` then clears what the
+ECO's detailed route leaves. The ECO, in order:
+
+* moves each register clock pin that stands more than 50 um (twice
+  ``CLOCK_LEAF_LIMIT``) from its leaf buffer to the nearest leaf net of the
+  same gated clock whose buffer is at most half as far and which has fewer
+  than 24 pins. On top-route-11c the 14 clock pins that sign-off read over
+  60 ps at TT (62 to 155 ps) stood 63 to 126 um from their leaf buffers and
+  1 to 19 um from another leaf buffer of the same gated clock; the rule
+  moved 16 pins (FLW-0805), those 14 among them
+* repairs slew and capacitance with ``test_mode``'s case analysis lifted,
+  then sets it again
+* repairs setup to the flow's 10 ps margin, then hold to
+  ``TOP_ECO_HOLD_MARGIN`` (0 ps), each only on its own miss
+* legalizes only new and resized cells, routes again globally every net
+  whose pins changed or whose cells moved or took another master, and
+  fills the rows again
+
+Its own timing (both corners in one session, extracted parasitics, the
+repaired nets on estimates), from the log of the third trial::
+
+    [INFO FLW-0790] ECO EXTRACT worst setup -97.59 ps, worst hold -10.27 ps
+    [INFO FLW-0800] before the ECO: worst setup -93.91 ps, worst hold -13.80 ps, setup TNS -4480.0 ps
+    [INFO FLW-0804] 16 register clock pins to move to a nearer leaf net
+    [INFO FLW-0801] 67 slew and capacitance misses, test_mode free
+    [INFO RSZ-0038] Inserted 33 buffers in 59 nets.
+    [INFO FLW-0800] after slew repair: worst setup -57.55 ps, worst hold -13.80 ps, setup TNS -4054.9 ps
+    [INFO FLW-0800] after setup repair: worst setup -9.73 ps, worst hold -13.80 ps, setup TNS -16.5 ps
+    [INFO RSZ-0032] Inserted 31 hold buffers.
+    [INFO FLW-0800] after hold repair: worst setup -9.73 ps, worst hold 0.03 ps, setup TNS -16.5 ps
+
+The slew repair alone took 36 ps off the worst setup path: the memory
+return's last wires, which had reached their registers with 510 ps of slew,
+got buffers. Setup repair then stopped at -9.7 ps (RSZ-0062), 16.5 ps in
+all.
+
+The detailed route of the ECO took three trials:
+
+* First trial (hold repaired to the flow's 10 ps margin): 1,113 hold
+  buffers for 869 endpoints and 2,878 nets changed. Routing the changed
+  nets over the kept wires, the router went from 24,638 violations in round
+  0 to 3,146 in round 4 and stalled there: 3,040 after round 11, 2,609 of
+  them in the band between x 150 and 350 um, most between signal nets
+  (1,849 shorts, 812 end-of-line keep-outs). The second routing ECO then
+  stopped on a bus name in the router's report that it could not find
+  (``mem_bus_data\[132\]``); it now reads the report's names as written.
+* Second trial (hold margin 0 ps, commit 486f36c): 31 hold buffers and 773
+  nets changed, and the same stall: 24,235 violations in round 0, 2,869 in
+  round 4, 2,709 after round 11, 52 minutes. Since the stall did not follow
+  the size of the change, the changed nets' routes over the kept wires are
+  the suspect (not traced further).
+* Third trial (commit ce85195): the wires of every signal net are removed
+  after the global route, and the router routes them all from their guides,
+  as the flow's own detailed route does. It converged as the first route
+  of run 11c had: 21,111, 6,061, 5,466, 640, 146, 70, 60, 70, 27, 19 and 19
+  violations in rounds 0 to 10, in 58 minutes on ten threads (31 GB at its
+  peak), with no pin left without an access point. The routing ECO after it
+  removed 34 grid via cuts for the markers with a supply net on one side
+  and routed the one signal net left again.
+
+Both trials' routers stopped once, ten minutes in, on a pin without an
+access point (DRT-1231, ``u_write_arb.mem_bus_data[50]$_DFF_P_/SE``, on the
+scan enable net, which the ECO had not changed); ``eco_detailed_route``
+removed that net's wires and ran the router again, as it is written to.
+
+``test_mode`` after the tree. In a scratch copy of top-cts-11c's stage
+(``make cts-top`` on top-place-11c, with a copy of ``post_cts.tcl`` that
+prints the net and the slew misses around each step; not committed), the
+repair after the tree found the same 32 slew misses on the port buffer's
+net before and after ``repair_design``, which inserted 6 buffers elsewhere,
+and the net kept its 39 loads on one BUFx4. The same call in a session of
+its own on the tree stage's database, with both corners or one, split the
+net with 8 buffers and left no miss. Why the tree stage's session leaves
+the net whole is not traced; the ECO's slew repair stands in for it.
+
+Final (top-final-12, commit f66fa59 for the routing ECO's Recheck rule;
+the second routing ECO was first started with commit ce85195's script, which
+routed the scan enable net again for its five Recheck markers and was
+stopped after 21 minutes; it was then run with the recipe's own command and
+the new script). The flow's final report, with the extracted parasitics
+read for each corner::
+
+    tns max -3289.13
+    worst slack max -131.40
+    worst slack min -3.34
+
+Against top-final-11c: the total negative slack fell from -4.75 to -3.29
+ns and hold from -10.3 to -3.3 ps, but the worst setup path is 34 ps worse.
+The ECO repaired the memory return's port paths on top-route-11c's wires;
+the fresh detailed route then gave their long nets other routes. In
+sign-off (``runs/top_signoff.rst``) the worst path is ``mem_wr_mask[6]`` to
+``u_write_arb.g_slot[0].mask[6]``, whose last stage is a BUFx2 that the
+ECO's repair sized for its estimate and that drives 33 fF on the routed
+wires (424 ps of slew at the D pin). Repairing on the routed wires and
+then routing everything afresh undoes part of the repair: the next step is
+a detailed route that keeps the unchanged nets' wires and converges, or a
+second extraction and repair after the fresh route.

@@ -184,3 +184,72 @@ misses are on the memory bus register (``u_write_arb.mem_bus_data[324]``
 -7.2 ps). ``make scan-top`` on the final netlists of both levels: all 18
 chains shift the pattern through (``SCAN PASS``). The top has 50,964
 placed instances (13,252 taps) and each slice 23,484.
+
+Run 12: checks of the routed top after the timing ECO (top-final-12)
+---------------------------------------------------------------------
+
+Inputs: top-final-12 (flow of commit f66fa59, flow variant ``run12``;
+``runs/top_route.rst``), over slice-eco-2 and its views. As for run 11, the
+sign-off run was not a whole one, for time: ``signoff run
+signoff/seginus_vrf.toml -j 12 --only slack,electrical,clocks,routing,lvs
+--out build/signoff/top_12_only -D
+top=build/seginus_vrf/results/asap7/seginus_vrf/run12``, with no pending
+row for the top while it ran. DRC, IR drop, power and the other checks were
+not run on this layout::
+
+    FAIL  electrical   10 of 19 items passed
+            fail slew/func/SS: 38 pins over; worst u_write_arb.g_slot[1].data[380]$_DFF_P_/D 0.4667 ns (at most 0.32),
+                 u_write_arb.g_slot[0].data[380]$_DFF_P_/D 0.4667 ns; 19 at TT, 13 at FF
+    FAIL  slack        56 of 63 items passed
+            fail setup/func/SS: -0.1373 ns, mem_wr_mask[6] to u_write_arb.g_slot[0].mask[6]$_DFF_P_/D;
+                 120 of 14292 endpoints miss, by 3.737 ns in all
+            fail setup/func/TT: -0.011027 ns, the same path; 2 endpoints
+            fail hold/func/FF: -0.003338 ns, u_write_arb.g_slot[1].data[1010]$_DFF_P_/QN to
+                 u_write_arb.mem_bus_data[1010]$_DFF_P_/D; 9 of 14290 endpoints
+            (bist and shift modes the same, shift without the setup misses)
+    FAIL  lvs          6 of 7 items passed
+            fail wells: 2280 n-wells reach no tap (fill every row): 516.456,120.69 um, ... (the same places as runs 10 and 11)
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       24 of 24 items passed
+            slew/func/TT: 49.0 ps (at most 60), u_collect_ctl.g_entry[0].fields[67]$_DFF_P_/CLK; 0 of 5585 pins over
+            port_skew/func/SS/core_clk: 39.9 ps (at most 50); 0 of 2527 port registers over
+    SIGNOFF FAIL seginus_vrf (not signed off): 2 passed; failed: lvs, slack, electrical; not run: (every other check)
+
+The run took 25 minutes on twelve threads.
+
+Against top-final-11c: setup misses on 120 endpoints instead of 287 (3.7
+ns in all instead of 5.2) but by 137.3 ps at the worst instead of 102.4;
+setup at TT misses by 11.0 ps instead of 19.5; hold misses by 3.3 ps on 9
+endpoints instead of 7.2 ps on 18; slew misses fell from 66 pins to 38,
+and the clock gates' test enables no longer miss (the ECO split the
+``test_mode`` net); the clocks check passes, its clock slew at TT down
+from 154.7 ps on 14 pins to 49.0 ps at the worst, after the ECO moved 16
+register clock pins to nearer leaf nets; routing passes with the five Recheck markers that the
+routing ECO left, and LVS traces every net to its pins. The worst setup
+path, ``mem_wr_mask[6]`` to ``u_write_arb.g_slot[0].mask[6]``, ends in a
+BUFx2 that drives 33 fF on the routed wires and gives 424 ps of slew at the
+D pin: the ECO sized it for its estimate before the fresh detailed route.
+
+Flat timing, clock domain, counts and SLVT share on top-final-12, with
+slice-eco-2::
+
+    FLAT TIMING FAIL: mode func at SS, setup WNS -165.5 ps TNS -10521.3 ps, hold WNS 22.4 ps TNS 0.0 ps
+    FLAT TIMING PASS: mode shift at SS, setup WNS 1665.6 ps TNS 0.0 ps, hold WNS 22.4 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode bist at SS, setup WNS -165.5 ps TNS -10521.3 ps, hold WNS 22.4 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode func at FF, setup WNS 37.5 ps TNS 0.0 ps, hold WNS -3.3 ps TNS -10.3 ps
+    FLAT TIMING PASS: mode shift at FF, setup WNS 1827.1 ps TNS 0.0 ps, hold WNS 2.8 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode bist at FF, setup WNS 37.5 ps TNS 0.0 ps, hold WNS -3.3 ps TNS -10.3 ps
+
+    CLOCK DOMAIN FAIL: insertion 649.3 ps, skew 109.2 ps over 26883 sinks at SS (limits 600 ps and 100 ps)
+    CLOCK DOMAIN PASS: insertion 484.1 ps, skew 82.4 ps over 26883 sinks at TT
+    CLOCK DOMAIN PASS: insertion 396.5 ps, skew 78.1 ps over 26883 sinks at FF
+    CLOCK DOMAIN SLICE: insertion 345.9 ps from the slice pin (share 250 ps), skew 58.1 ps (share 60 ps) over 2672 sinks at SS
+
+    COUNTS PASS: 8 vrf_slice copies, 64 fakeregfile_128x64 macros, 238905 placed instances
+    SLVT SHARE PASS: 0.00% SLVT (0 of 238905 instances), limit 25%
+
+The worst flat setup endpoints are the memory return registers
+(``u_write_arb.g_slot[0].mask[6]`` -165.5 ps, ``g_slot[0].data[380]``
+-155.7 ps), and the FF hold misses the memory bus registers
+(``u_write_arb.mem_bus_data[1010]`` -3.3 ps, ``mem_bus_data[314]`` -2.2 ps).
+The scan shift simulation was not run on top-final-12's netlist.

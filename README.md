@@ -12,8 +12,9 @@ macros each, 64 in all) under a top level (`seginus_vrf`).
 The block is **not signed off**. The slice is: its whole `signoff` run on
 slice-eco-2, rebuilt from a clean checkout on this machine, says SIGNOFF
 PASS (27 checks). The top is routed to a GDS over the eight slice copies
-(top-final-11c); its checks of slack, electrical rules, clocks, routing and
-LVS fail or stay open on the items listed below (`runs/top_route.rst`,
+(top-final-12, which adds a timing ECO after routing to top-final-11c);
+its checks of slack, electrical rules and LVS fail or stay open on the
+items listed below, and routing and clocks pass (`runs/top_route.rst`,
 `runs/top_signoff.rst`, `signoff/pending`). Its last whole `signoff` run is
 that of run 10 (top-final-10).
 
@@ -43,18 +44,27 @@ top are estimates.
 | top setup at SS, placed, ideal clocks | no worse than -50 ps | -41.1 ps; the core chain's `scan_out[16]` +229.6 ps | top-place-11c, cf9b7ae (`flow/seginus_vrf/placed_timing.tcl`) |
 | top setup and hold at global route (SS, FF) | met | -77.3 ps setup (TNS -1.37 ns) after the last slew repair, -38.2 ps (11 endpoints) after setup repair; hold +6.6 ps | top-grt-11c, cf9b7ae |
 | top global routing | no overflow | no overflow, 721,071 um | top-grt-11c, cf9b7ae |
+| top detailed routing, after the timing ECO | no violation | 19 router markers after the ECO's fresh route; the routing ECO removed 34 grid via cuts and left five Recheck markers on the scan enable net, which sign-off's routing and LVS checks pass | top-final-12, f66fa59 |
 | top detailed routing | no violation | 13 router markers, each against a grid via; the ECO removed 31 grid via cuts and left none | top-route-11c, cf9b7ae |
+| top setup and hold after the timing ECO (flow's final report) | met | -131.4 ps setup (TNS -3.29 ns), -3.3 ps hold; the ECO's own timing read -9.7 ps and +0.03 ps after its repair, before the fresh detailed route | top-final-12, f66fa59 |
+| top setup and hold after the timing ECO (sign-off) | met | -137.3 ps setup at SS (120 endpoints, -3.74 ns), -11.0 ps at TT (2 endpoints); hold -3.3 ps at FF (9 endpoints) | top-final-12, f66fa59 (`--only slack,electrical,clocks,routing,lvs`) |
+| top slew after the timing ECO (sign-off) | 320 ps | 38 pins over at SS, worst 0.467 ns at memory return data registers; the clock gates' test enables pass | top-final-12, f66fa59 (`--only`) |
 | top setup and hold, routed (flow's final report) | met | -97.6 ps setup (TNS -4.75 ns), -10.3 ps hold | top-final-11c, cf9b7ae |
 | top setup and hold, routed (sign-off) | met | -102.4 ps setup at SS (287 endpoints, -5.2 ns), -19.5 ps at TT; hold -7.2 ps at FF (18 endpoints), -0.4 ps at TT | top-final-11c, cf9b7ae (`--only slack,electrical,clocks,routing,lvs`) |
 | top slew, routed (sign-off) | 320 ps | 66 pins over at SS, worst 1.17 ns on clock gate test enables | top-final-11c, cf9b7ae (`--only`) |
+| top clock slew and port skew after the timing ECO (sign-off) | 60 ps at TT, 50 ps | 49.0 ps worst clock pin slew at TT; port skew 39.9 ps at SS; the clocks check passes | top-final-12, f66fa59 (`--only`) |
 | top clock slew (sign-off, TT) | 60 ps | 154.7 ps, 14 of 5,585 clock pins over | top-final-11c, cf9b7ae (`--only`) |
+| top routing and LVS after the timing ECO (sign-off) | clean | routing passes; LVS fails only its wells item (a `tool:` row) | top-final-12, f66fa59 (`--only`) |
 | top routing and LVS (sign-off) | clean | routing passes; LVS fails only its wells item (a `tool:` row) | top-final-11c, cf9b7ae (`--only`) |
 | top IR drop at power-virus power | 1.6% | 1.14% (7.96 mV, VDD), 0.80% on VSS; maps in `runs/images` | top-final-10, 677e4ff |
 | top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-11c and slice-eco-2 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC with 0 violations in the 253 of 1,265 windows that the deck drew, levels, IR, gate simulation, equivalence, mutants); slack, electrical, clocks, routing and LVS wells fail, and structure and crossings failed on the configuration, since corrected | top-final-10, 677e4ff (`runs/signoff.csv`), the last whole run; top-final-11c had only the `--only` run above |
+| flat timing across the hierarchy, after the timing ECO | met | fails: setup -165.5 ps at SS (func, bist; TNS -10.5 ns), hold -3.3 ps at FF; shift passes | `make flat-timing` on top-final-12 and slice-eco-2 |
 | flat timing across the hierarchy | met | fails: setup -131.0 ps at SS (func, bist; TNS -12.5 ns), hold -7.2 ps at FF; shift passes | `make flat-timing` on top-final-11c and slice-eco-2 |
-| block placed instances | about 199,000 | 238,836, 20.0% over (top 50,964 placed, 13,252 of them taps; slice 23,484) | `make counts`, top-final-11c and slice-eco-2 |
-| SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-11c and slice-eco-2 |
+| block placed instances | about 199,000 | 238,905, 20.1% over (top 51,033 placed, 13,252 of them taps; slice 23,484) | `make counts`, top-final-12 and slice-eco-2 |
+| block placed instances, run 11 | about 199,000 | 238,836, 20.0% over (top 50,964 placed, 13,252 of them taps; slice 23,484) | `make counts`, top-final-11c and slice-eco-2 |
+| SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-12 (and top-final-11c) with slice-eco-2 |
+| clock insertion and skew, whole domain, after the timing ECO | 600 ps and 100 ps | 649.3 ps and 109.2 ps at SS over 26,883 sinks; 484.1 and 82.4 at TT, 396.5 and 78.1 at FF pass | `make clock-domain` on top-final-12 |
 | clock insertion and skew, whole domain | 600 ps and 100 ps | 651.5 ps and 109.1 ps at SS over 26,883 sinks; 489.1 and 85.6 at TT, 399.9 and 79.8 at FF pass | `make clock-domain` on top-final-11c |
 
 ## Status
@@ -76,32 +86,35 @@ levels; the slice routed to GDS and signed off (SIGNOFF PASS on
 slice-eco-2, rebuilt from a clean checkout on a new machine, after the
 scripted ECO after routing repaired the 15.6 ps of setup that the rebuild
 missed); every path of the placed top within the placement target
-(top-place-11c); the top routed to a GDS with no router marker left
-(top-final-11c); the project's SLVT share, count and slice fit checks,
+(top-place-11c); the top routed to a GDS whose routing passes sign-off
+(top-final-11c, and top-final-12 after the timing ECO); the top's clock
+slew and port skew (the clocks check passes on top-final-12); the project's SLVT share, count and slice fit checks,
 the scan shift simulation of the final netlists of both levels (all 18
 chains), and the four-state reset check, each seen to fail on a bad input;
 the IR maps of both levels from the power-virus run (`runs/images`; the
 top's from run 10).
 
 Open, each listed in `signoff/pending` with its figure: setup and hold of
-the routed top (top-final-11c: -102.4 ps setup at SS on the memory return
-registers, 287 endpoints; hold -7.2 ps at FF), and with it the flat timing
-across the hierarchy; the slew on the clock gates' test enables, which the
-`test_mode` port buffer drives 40 at a time (1.17 ns against 0.32 ns, 66
-pins); clock slew at TT on the top's clock pins; the whole clock domain's
-insertion and skew at SS (651.5 ps and 109.1 ps against 600 and 100 ps;
+the routed top (top-final-12: -137.3 ps setup at SS on the memory return
+registers, 120 endpoints, 3.74 ns in all; hold -3.3 ps at FF, 9 endpoints),
+and with it the flat timing across the hierarchy (-165.5 ps at SS, -3.3 ps
+hold at FF); slew on 38 pins at SS (worst 0.467 ns at memory return data
+registers; the clock gates' test enables, 1.17 ns on top-final-11c, now
+pass); the whole clock domain's
+insertion and skew at SS (649.3 ps and 109.2 ps against 600 and 100 ps;
 TT and FF pass), and the slice's insertion against its plan share (346 ps
 against 250 ps); the top's wells item, where `signoff` itself reports
-n-wells inside the hardened slices that it does not check (a `tool:` row;
-the slice's own run passes wells and LVS and stands in); `make signoff`,
-which has not run end to end. The block's instance count is 20.0% above
-the specification's estimate of about 199,000 (an estimate, not a limit),
-and 13,252 of the top's 50,964 instances are taps.
+n-wells inside the hardened slices that it does not check (a `tool:` row,
+tried again on top-final-12 with the same result; the slice's own run
+passes wells and LVS and stands in); `make signoff`, which has not run end
+to end. The block's instance count is 20.1% above the specification's
+estimate of about 199,000 (an estimate, not a limit), and 13,252 of the
+top's 51,033 instances are taps.
 
-The routed top of run 11 has had only part of a sign-off run (slack,
-electrical rules, clocks, routing and LVS); its DRC, IR drop, power,
-benches, gate simulation, equivalence and the rest were not run on it, and
-the top's figures in `runs/signoff.csv` are still run 10's
+The routed tops of runs 11 and 12 have had only part of a sign-off run
+(slack, electrical rules, clocks, routing and LVS); their DRC, IR drop,
+power, benches, gate simulation, equivalence and the rest were not run on
+them, and the top's figures in `runs/signoff.csv` are still run 10's
 (`runs/top_signoff.rst`).
 
 Weaknesses found on the way: the slice's placement and routing repeat only
@@ -113,7 +126,18 @@ the top's worst setup paths, and both attempts to pack them by their pins
 failed (hold buffers with no room, then congestion at the east end;
 `runs/top_route.rst`); the slew repair after the global route's hold
 repair leaves long nets on those paths (581 ps at a D pin on the global
-routes).
+routes); the timing ECO after routing repairs on the routed wires but then
+routes every signal net afresh, since routing only the changed nets over
+the kept wires stalled twice at about 2,700 to 3,000 router violations, and
+the fresh route gives the memory return's long nets other routes, so its
+repair only partly holds (its own timing read -9.7 ps, sign-off -137.3 ps);
+the repair after the tree leaves the `test_mode` net unsplit in the tree
+stage's session although the same call splits it in a session of its own
+(not traced; the timing ECO repairs it); the routing ECO leaves Recheck
+markers to sign-off's routing and LVS checks (five on top-final-12, both
+checks pass); the top's ECO script repeats the slice's procedures for
+legalizing new cells and choosing the nets to route again, which stay in
+two places until the slice's route stage is next rebuilt.
 
 ## Using the repository
 
@@ -140,8 +164,10 @@ Other targets: `make bench ENTRIES=N`; the slice flow `synth-slice`,
 `final-slice`, `abstract-slice` (its LEF and one Liberty view a corner,
 each written in a session of its own) and `abstract-slice-place`; the top
 flow `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `grt-top`,
-`route-top` (detailed routing, then the routing ECO on the routed
-database), `final-top`, `placed-timing-top` (the placed top's setup before
+`route-top` (detailed routing, the routing ECO on the routed database,
+then the timing ECO: extraction, clock pins moved to nearer leaves, slew,
+setup and hold repair on the extracted parasitics, a fresh detailed route
+and the routing ECO again), `final-top`, `placed-timing-top` (the placed top's setup before
 repair) and `bumps-top`; the checks `flat-timing`,
 `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`,
 `scan-top`, `xcheck`, each with a `-bad` twin; `picture-slice`,
