@@ -252,4 +252,5 @@ The worst flat setup endpoints are the memory return registers
 (``u_write_arb.g_slot[0].mask[6]`` -165.5 ps, ``g_slot[0].data[380]``
 -155.7 ps), and the FF hold misses the memory bus registers
 (``u_write_arb.mem_bus_data[1010]`` -3.3 ps, ``mem_bus_data[314]`` -2.2 ps).
-The scan shift simulation was not run on top-final-12's netlist.
+``make scan-top`` on the final netlists of top-final-12 and slice-eco-2: all
+18 chains shift the pattern through (``SCAN PASS``).

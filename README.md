@@ -57,7 +57,7 @@ top are estimates.
 | top routing and LVS after the timing ECO (sign-off) | clean | routing passes; LVS fails only its wells item (a `tool:` row) | top-final-12, f66fa59 (`--only`) |
 | top routing and LVS (sign-off) | clean | routing passes; LVS fails only its wells item (a `tool:` row) | top-final-11c, cf9b7ae (`--only`) |
 | top IR drop at power-virus power | 1.6% | 1.14% (7.96 mV, VDD), 0.80% on VSS; maps in `runs/images` | top-final-10, 677e4ff |
-| top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-11c and slice-eco-2 |
+| top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-12 (and top-final-11c) with slice-eco-2 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC with 0 violations in the 253 of 1,265 windows that the deck drew, levels, IR, gate simulation, equivalence, mutants); slack, electrical, clocks, routing and LVS wells fail, and structure and crossings failed on the configuration, since corrected | top-final-10, 677e4ff (`runs/signoff.csv`), the last whole run; top-final-11c had only the `--only` run above |
 | flat timing across the hierarchy, after the timing ECO | met | fails: setup -165.5 ps at SS (func, bist; TNS -10.5 ns), hold -3.3 ps at FF; shift passes | `make flat-timing` on top-final-12 and slice-eco-2 |
 | flat timing across the hierarchy | met | fails: setup -131.0 ps at SS (func, bist; TNS -12.5 ns), hold -7.2 ps at FF; shift passes | `make flat-timing` on top-final-11c and slice-eco-2 |
