@@ -14,11 +14,15 @@ proc eco_detailed_route {drc_report args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     # The router's message names the pin, while the Tcl error carries only its code, so
-    # the router's output is captured and printed again.
-    utl::redirectStringBegin
+    # the router's output goes to a file beside its report as well as to the log, and is
+    # read back from there; the log shows the router's progress as it runs.
+    set output_file $drc_report.attempt$attempt.log
+    utl::teeFileBegin $output_file
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$args} message]
-    set output [utl::redirectStringEnd]
-    puts $output
+    utl::teeFileEnd
+    set file [open $output_file]
+    set output [read $file]
+    close $file
     if {!$failed} {
       break
     }
