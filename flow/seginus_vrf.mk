@@ -83,14 +83,28 @@ TOP_TIMING_DONE = $(TOP_RESULTS)/5_route_timing.done
 # from the flow's)
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN ?= 5
+# The routing ECO, as log $(1). A pin that the router finds without an access point stops
+# it (FLW-0782, eco_route.tcl) after listing the pin in TOP_ACCESS_FILE; the step then runs
+# again from the same database with that pin's net routed again too, up to eight times.
+# Each stopped attempt's log is kept beside the last.
+TOP_ACCESS_FILE = $(TOP_WORK)/reports/asap7/seginus_vrf/$(TOP_VARIANT)/5_route_eco_drc.rpt.no_access
+define top_route_eco
+rm -f $(TOP_ACCESS_FILE) && \
+	  for attempt in 1 2 3 4 5 6 7 8; do \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) ECO_ACCESS_FILE=$(TOP_ACCESS_FILE) run \
+	      RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/route_eco.tcl RUN_LOG_NAME_STEM=$(1); \
+	    grep -q "FLW-0782" $(TOP_LOGS)/$(1).log || break; \
+	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).attempt$$attempt.log; \
+	  done && \
+	  grep -q "FLW-07\(72\|78\)" $(TOP_LOGS)/$(1).log
+endef
+
 route-top: grt-top
 	$(call top_cache,restore,route,$(TOP_ROUTE_INPUTS)) || rm -f $(TOP_RESULTS)/5_2_route.odb \
 	  $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.* $(TOP_ECO_DONE) $(TOP_TIMING_DONE)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_DONE) ]; then \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco && \
-	  grep -q "FLW-07\(72\|78\)" $(TOP_WORK)/logs/asap7/seginus_vrf/$(TOP_VARIANT)/5_4_route_eco.log && \
+	  $(call top_route_eco,5_4_route_eco) && \
 	  touch $(TOP_ECO_DONE); \
 	fi
 	test -f $(TOP_ECO_DONE)
@@ -101,9 +115,7 @@ route-top: grt-top
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_5_eco.spef \
 	    ECO_SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/timing_eco.tcl RUN_LOG_NAME_STEM=5_6_eco_timing && \
 	  grep -q "FLW-080[39]" $(TOP_LOGS)/5_6_eco_timing.log && \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_7_route_eco && \
-	  grep -q "FLW-07\(72\|78\)" $(TOP_LOGS)/5_7_route_eco.log && \
+	  $(call top_route_eco,5_7_route_eco) && \
 	  touch $(TOP_TIMING_DONE); \
 	fi
 	test -f $(TOP_TIMING_DONE)

@@ -7,9 +7,36 @@ proc eco_rip {net} {
   }
 }
 
-# The detailed router on a routed database. A pin that it finds without an access point
-# (DRT-1231, on nets the ECO did not touch) gets its net's wires removed, and the router
-# runs again, up to four times. Returns the router's count of violations.
+# Nets whose pins a router run in an earlier session found without an access point:
+# the file named by ECO_ACCESS_FILE lists the pins, one a line. They lose their wires
+# ahead of the route, with the nets that the ECO chose.
+proc eco_access_nets {} {
+  set nets {}
+  if {![info exists ::env(ECO_ACCESS_FILE)] || ![file exists $::env(ECO_ACCESS_FILE)]} {
+    return $nets
+  }
+  set block [ord::get_db_block]
+  set file [open $::env(ECO_ACCESS_FILE)]
+  foreach pin_name [split [string trim [read $file]] "\n"] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 781 "pin $pin_name of $::env(ECO_ACCESS_FILE) is not in the design"
+    }
+    utl::info FLW 785 "pin $pin_name had no access point in an earlier run; its net [[$iterm getNet] getName] is routed again"
+    lappend nets [$iterm getNet]
+  }
+  close $file
+  return $nets
+}
+
+# The detailed router on a routed database. Returns the router's count of violations.
+# The router can stop on a pin that it finds without an access point (DRT-1231), on
+# nets that the ECO did not touch. With ECO_ACCESS_FILE set, the pin is added to that
+# file and the session stops (FLW-0782); the flow runs the step again from the saved
+# database, and eco_access_nets then sends that pin's net back to the router. Routing it
+# again in the same session, after the stopped route, took the router from 154 to over
+# 12,000 violations in its first round on top-route-16. Without ECO_ACCESS_FILE, the
+# net is routed again in the same session, up to four times.
 proc eco_detailed_route {drc_report args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -32,6 +59,12 @@ proc eco_detailed_route {drc_report args} {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 781 "routing ECO stopped on pin $pin_name, which is not in the design"
+    }
+    if {[info exists ::env(ECO_ACCESS_FILE)]} {
+      set file [open $::env(ECO_ACCESS_FILE) a]
+      puts $file $pin_name
+      close $file
+      utl::error FLW 782 "pin $pin_name without an access point; listed in $::env(ECO_ACCESS_FILE), its net [[$iterm getNet] getName] is routed again when this step runs again"
     }
     utl::warn FLW 782 "pin $pin_name without an access point; its net [[$iterm getNet] getName] is routed again"
     global_route -start_incremental

@@ -268,6 +268,9 @@ proc eco_check_grid {} {
   }
 }
 
+foreach net [eco_access_nets] {
+  dict set signal_nets [$net getName] $net
+}
 if {![dict size $signal_nets]} {
   utl::info FLW 779 "every violation had a supply net on one side; no signal net is routed again"
   eco_check_grid
