@@ -83,18 +83,28 @@ TOP_TIMING_DONE = $(TOP_RESULTS)/5_route_timing.done
 # from the flow's)
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN ?= 5
-# The routing ECO, as log $(1). A pin that the router finds without an access point stops
-# it (FLW-0782, eco_route.tcl) after listing the pin in TOP_ACCESS_FILE; the step then runs
-# again from the same database with that pin's net routed again too, up to eight times.
-# Each stopped attempt's log is kept beside the last.
-TOP_ACCESS_FILE = $(TOP_WORK)/reports/asap7/seginus_vrf/$(TOP_VARIANT)/5_route_eco_drc.rpt.no_access
+# The routing ECO, as log $(1), in rounds of one OpenROAD session each, up to eight:
+# - a pin that the router finds without an access point stops a round (FLW-0782,
+#   eco_route.tcl) after listing the pin in TOP_ACCESS_FILE; the round runs again from
+#   the same database with that pin's net routed again too
+# - a round whose own route leaves violations writes the database with them (FLW-0786),
+#   and the next round clears what its route reported (5_route_eco_drc.rpt)
+# The last round allowed stops with an error if violations are left. Each earlier
+# round's log is kept beside the last.
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/seginus_vrf/$(TOP_VARIANT)
+TOP_ACCESS_FILE = $(TOP_ECO_REPORTS)/5_route_eco_drc.rpt.no_access
 define top_route_eco
-rm -f $(TOP_ACCESS_FILE) && \
-	  for attempt in 1 2 3 4 5 6 7 8; do \
-	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) ECO_ACCESS_FILE=$(TOP_ACCESS_FILE) run \
+rm -f $(TOP_ACCESS_FILE) && report=$(TOP_ECO_REPORTS)/5_route_drc.rpt && \
+	  for round in 1 2 3 4 5 6 7 8; do \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) ECO_ACCESS_FILE=$(TOP_ACCESS_FILE) \
+	      ECO_DRC_REPORT=$$report ECO_LAST_ROUND=$$([ $$round = 8 ] && echo 1 || echo 0) run \
 	      RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/route_eco.tcl RUN_LOG_NAME_STEM=$(1); \
-	    grep -q "FLW-0782" $(TOP_LOGS)/$(1).log || break; \
-	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).attempt$$attempt.log; \
+	    if grep -q "FLW-0786" $(TOP_LOGS)/$(1).log; then \
+	      report=$(TOP_ECO_REPORTS)/5_route_eco_drc.rpt; \
+	    elif ! grep -q "FLW-0782" $(TOP_LOGS)/$(1).log; then \
+	      break; \
+	    fi; \
+	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).round$$round.log; \
 	  done && \
 	  grep -q "FLW-07\(72\|78\)" $(TOP_LOGS)/$(1).log
 endef

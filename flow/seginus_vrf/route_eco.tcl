@@ -14,6 +14,12 @@
 #   - a Recheck marker (one net, an area the router left unchecked) is logged and left
 #     to sign-off's routing and LVS checks
 # Each removed via is logged.
+#
+# A round reads the router's report named by ECO_DRC_REPORT (by default that of the
+# detailed route, 5_route_drc.rpt). Where its own route leaves violations, the round
+# writes the database with them (FLW-0786) and the flow runs another round on its report,
+# 5_route_eco_drc.rpt; a round that leaves violations and is the last allowed
+# (ECO_LAST_ROUND = 1) stops with an error instead (FLW-0777).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/common/eco_route.tcl
@@ -22,6 +28,10 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_file $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+  set report_file $::env(ECO_DRC_REPORT)
+}
+utl::info FLW 787 "markers read from $report_file"
 set layer_name $::env(REPAIR_PDN_VIA_LAYER)
 
 # Markers: type, sources and box of each
@@ -287,10 +297,15 @@ dict for {name net} $signal_nets {
 global_route -end_incremental
 set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
   -repair_pdn_vias $layer_name -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-if {$violations > 0} {
-  utl::error FLW 777 "$violations routing violations left after the routing ECO"
+if {$violations > 0 && [info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_LAST_ROUND)} {
+  utl::error FLW 777 "$violations routing violations left after the routing ECO's last round"
 }
 eco_check_grid
 source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  utl::info FLW 786 "$violations routing violations left; 5_route.odb rewritten with them for another round on 5_route_eco_drc.rpt"
+  exit
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 utl::info FLW 778 "routing ECO clean; 5_route.odb rewritten"
