@@ -515,8 +515,55 @@ ps.
 The fresh detailed route after the ECO ended at 196 violations (top-eco-13:
 65), and the second routing ECO removed 165 grid via cuts, left one marker
 with its rail's last via stack and sent 45 signal nets to be routed again.
-One of them is the scan enable net, for a pin without an access point
-(FLW-0782 on ``u_collect_ctl.g_entry[3].fields[22]``'s SE pin), as in run
-12; that route had not ended after 16 minutes and was stopped, so run 16 has no final database, no flow's final report and no
-sign-off figures. The routing ECO's handling of the scan enable net (the
-whole band's net routed again for one pin) is the next thing to change.
+The router then stopped on a scan enable pin without an access point
+(DRT-1231 on ``u_collect_ctl.g_entry[3].fields[22]``'s SE pin), a pin of a
+net that the ECO had not touched, as in run 12. Routing that pin's net again
+in the same session took the router's first round from 154 to over 12,000
+violations (it had by then routed far more than the 46 nets), and that
+session was stopped twice, after 16 and after 10 minutes.
+
+The routing ECO was changed for it (commits 5c18128 to 336c1e2):
+
+* A pin without an access point stops the session after it is listed in a
+  file beside the router's report (FLW-0782); the flow runs the step again
+  from the same saved database, and the pin's net is routed again with the
+  ECO's own nets from the start (FLW-0785).
+* A round whose route leaves violations writes the database with them
+  (FLW-0786), and the next round clears its report in the same way; up to
+  eight sessions in all, the last of which stops with an error if
+  violations are left.
+* The router's output goes to the log as it runs (it was captured and
+  printed only at the end, which hid the stopped sessions' progress).
+
+Top-eco-16, on six threads: two sessions each stopped on one SE pin
+(``g_entry[3].fields[22]``, then ``u_write_arb.g_slot[0].data[802]``),
+about four minutes in. The third, with both nets added, routed 47 nets in
+24 minutes down to 20 violations (356 after its first round), all in 3 by
+4 um at the band's east end (x 545.1 to 548.4 um, y 173.6 to 177.4 um)
+where the memory return data registers meet the grid's via stacks. Under
+commit 5d38a1e that session stopped with them and wrote nothing
+(FLW-0777); run again under 336c1e2 from the same database and pins, it
+gave the same 20 violations in 24 minutes and wrote the database
+(FLW-0786). The next round removed 23 more grid via cuts and
+routed 7 signal nets and the two SE nets again, in 14 minutes: 175, 26, 14,
+12, 12 and 0 violations, every rail still joined to the straps::
+
+    [INFO FLW-0776] 23 grid vias removed, 0 markers left with their vias, 0 Recheck markers left, 7 signal nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+    [INFO FLW-0778] routing ECO clean; 5_route.odb rewritten
+
+These sessions ran by hand on run 16's databases with the committed
+scripts (the last two with 336c1e2's loop, started from the pins already
+listed), since run 16's earlier steps were kept; ``make route-top`` runs the same rounds in one step. The
+flow's final report (top-final-16, GDS with the eight slice copies), with
+the extracted parasitics read for each corner::
+
+    tns max -4125.76
+    worst slack max -79.89
+    worst slack min 2.88
+
+Against top-final-13: 1.9 ps better on the worst path, 1.7 ns better in
+total, hold met. The timing ECO's own figure after repair (+20.6 ps) did
+not survive its fresh detailed route and the extraction after it.

@@ -169,7 +169,9 @@ flow `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `grt-top`,
 `route-top` (detailed routing, the routing ECO on the routed database,
 then the timing ECO: extraction, clock pins moved to nearer leaves, slew,
 setup and hold repair on the extracted parasitics, a fresh detailed route
-and the routing ECO again), `final-top`, `placed-timing-top` (the placed top's setup before
+and the routing ECO again; the routing ECO runs in rounds of one session
+each, up to eight, and a round that the router stops on a pin without an
+access point runs again with that pin's net routed again too), `final-top`, `placed-timing-top` (the placed top's setup before
 repair) and `bumps-top`; the checks `flat-timing`,
 `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`,
 `scan-top`, `xcheck`, each with a `-bad` twin; `picture-slice`,
