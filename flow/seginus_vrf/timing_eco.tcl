@@ -274,7 +274,11 @@ if {$route_scope eq "changed"} {
     eco_rip $net
   }
 }
-global_route -end_incremental
+# The changed nets' guides may overflow: on make signoff's top (1,479 nets changed) the
+# incremental global route ended with congestion (GRT-0116) and stopped the stage. The
+# detailed router takes the guides as they are and reports what it cannot route, which the
+# routing ECO rounds then clear.
+global_route -end_incremental -allow_congestion
 if {$route_scope eq "changed"} {
   # Only the changed nets are routed again in detail, over the kept wires
   set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt \
