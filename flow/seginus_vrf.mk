@@ -74,9 +74,7 @@ TOP_ROUTE_CORES ?= 10
 # The violations that the router leaves are cleared by a scripted ECO on the routed
 # database (route_eco.tcl), once for each detailed route. Then the routed database is
 # extracted, slew, setup and hold are repaired on those parasitics (timing_eco.tcl), and
-# what that route leaves is cleared in the same way. A last ECO repairs what the
-# extraction of that route shows and routes again only the nets that it changes, and its
-# route is cleared in the same way. The marker files say which steps are
+# what that route leaves is cleared in the same way. The marker files say which steps are
 # done for the current detailed route; a changed ECO script is rerun by removing them.
 TOP_LOGS := $(TOP_WORK)/logs/asap7/seginus_vrf/$(TOP_VARIANT)
 TOP_ECO_DONE = $(TOP_RESULTS)/5_route_eco.done
@@ -85,12 +83,6 @@ TOP_TIMING_DONE = $(TOP_RESULTS)/5_route_timing.done
 # from the flow's)
 TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_HOLD_MARGIN ?= 5
-# The last ECO, on the parasitics extracted after the first one's route, routes again
-# only the nets that it changes, so the others keep the wires that it timed: its setup
-# margin is the flow's 10 ps
-TOP_LAST_ECO_DONE = $(TOP_RESULTS)/5_route_last_eco.done
-TOP_LAST_SETUP_MARGIN ?= 10
-TOP_LAST_HOLD_MARGIN ?= 5
 # The routing ECO, as log $(1), in rounds of one OpenROAD session each, up to eight:
 # - a pin that the router finds without an access point stops a round (FLW-0782,
 #   eco_route.tcl) after listing the pin in TOP_ACCESS_FILE; the round runs again from
@@ -119,8 +111,7 @@ endef
 
 route-top: grt-top
 	$(call top_cache,restore,route,$(TOP_ROUTE_INPUTS)) || rm -f $(TOP_RESULTS)/5_2_route.odb \
-	  $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.* $(TOP_ECO_DONE) $(TOP_TIMING_DONE) \
-	  $(TOP_LAST_ECO_DONE)
+	  $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.* $(TOP_ECO_DONE) $(TOP_TIMING_DONE)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 	if [ ! -f $(TOP_ECO_DONE) ] || [ $(TOP_RESULTS)/5_2_route.odb -nt $(TOP_ECO_DONE) ]; then \
 	  $(call top_route_eco,5_4_route_eco) && \
@@ -138,24 +129,6 @@ route-top: grt-top
 	  touch $(TOP_TIMING_DONE); \
 	fi
 	test -f $(TOP_TIMING_DONE)
-	if [ ! -f $(TOP_LAST_ECO_DONE) ] || [ $(TOP_TIMING_DONE) -nt $(TOP_LAST_ECO_DONE) ]; then \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef \
-	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco_extract && \
-	  grep -q "FLW-0790" $(TOP_LOGS)/5_8_eco_extract.log && \
-	  rm -f $(TOP_ACCESS_FILE) && \
-	  for attempt in 1 2 3 4; do \
-	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef \
-	      ECO_ROUTE_SCOPE=changed ECO_ACCESS_FILE=$(TOP_ACCESS_FILE) \
-	      ECO_SETUP_SLACK_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_HOLD_SLACK_MARGIN=$(TOP_LAST_HOLD_MARGIN) \
-	      RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/timing_eco.tcl RUN_LOG_NAME_STEM=5_9_eco_timing; \
-	    grep -q "FLW-0782" $(TOP_LOGS)/5_9_eco_timing.log || break; \
-	    cp $(TOP_LOGS)/5_9_eco_timing.log $(TOP_LOGS)/5_9_eco_timing.attempt$$attempt.log; \
-	  done && \
-	  grep -q "FLW-080[39]" $(TOP_LOGS)/5_9_eco_timing.log && \
-	  { grep -q "FLW-0809" $(TOP_LOGS)/5_9_eco_timing.log || $(call top_route_eco,5_10_route_eco); } && \
-	  touch $(TOP_LAST_ECO_DONE); \
-	fi
-	test -f $(TOP_LAST_ECO_DONE)
 	$(call top_cache,save,route,$(TOP_ROUTE_INPUTS))
 
 final-top: route-top

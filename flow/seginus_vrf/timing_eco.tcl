@@ -23,10 +23,6 @@
 #   - legalizes only new and resized cells, routes again globally every net whose pins
 #     changed or whose cells moved or took another master, then routes every signal net
 #     in detail from its guide, and fills the rows again
-# With ECO_ROUTE_SCOPE = changed (the last ECO, after the first one's fresh route), only
-# the changed nets lose their wires and are routed again in detail, over the others' kept
-# wires; a pin without an access point then stops the session as in the routing ECO
-# (eco_route.tcl), and the flow runs it again.
 # With every slew, capacitance, setup and hold check met, the database is left as it was.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -262,34 +258,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 802 "$changed nets changed by the repair, routed again globally"
-set route_scope all
-if {[info exists ::env(ECO_ROUTE_SCOPE)] && $::env(ECO_ROUTE_SCOPE) ne ""} {
-  set route_scope $::env(ECO_ROUTE_SCOPE)
-}
-if {$route_scope ni {all changed}} {
-  utl::error FLW 807 "ECO_ROUTE_SCOPE must be all or changed, not $route_scope"
-}
-if {$route_scope eq "changed"} {
-  foreach net [eco_access_nets] {
-    eco_rip $net
-  }
-}
 # The changed nets' guides may overflow: on make signoff's top (1,479 nets changed) the
 # incremental global route ended with congestion (GRT-0116) and stopped the stage. The
 # detailed router takes the guides as they are and reports what it cannot route, which the
 # routing ECO rounds then clear.
 global_route -end_incremental -allow_congestion
-if {$route_scope eq "changed"} {
-  # Only the changed nets are routed again in detail, over the kept wires
-  set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -repair_pdn_vias $::env(REPAIR_PDN_VIA_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  source $::env(PROJECT_DIR)/flow/common/connect_supplies.tcl
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  utl::info FLW 803 "repaired; $changed nets routed again; $violations routing violations; 5_route.odb rewritten"
-  exit
-}
 # The detailed router then routes every signal net afresh from its guides. Routed on top
 # of the kept wires, the changed nets left 3,040 and 2,709 violations after eleven rounds
 # in the first two trials of this stage (2,878 and 773 nets changed), each stalled from
