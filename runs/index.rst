@@ -296,17 +296,35 @@ area is the die. Records of each run are beside this file.
      - not run
      - 549.5 x 222.5 um
      - ``top_route.rst``
-   * - top-cts-16, top-grt-16, top-route-16, top-eco-16
-     - 5338f5c (balancing buffers named by number)
+   * - top-cts-16, top-grt-16, top-route-16, top-eco-16, top-final-16
+     - 5338f5c (balancing buffers named by number); routing ECO rounds of
+       336c1e2
      - ``seginus_vrf``
-     - routed, timing ECO; stopped in the routing ECO after it (the scan
-       enable net routed again for one pin)
+     - routed to GDS after the timing ECO; sign-off items slack,
+       electrical, clocks, routing and LVS only
      - -55.2 after the tree, -61.7 at global route (as top-grt-15), +20.6
-       after the ECO's repairs (its own timing)
-     - -0.45 ns at global route, 0 after the ECO's repairs
-     - +4.0 at global route, +1.55 after the ECO's repairs
+       after the ECO's repairs (its own timing), -79.9 in the flow's final
+       report, -51.0 at sign-off (SS)
+     - -0.45 ns at global route, -4.13 ns final report, -0.33 ns sign-off
+     - +4.0 at global route, +2.88 final report, met at sign-off
      - 0
      - 30 router markers, 68 grid via cuts removed; 196 after the ECO's
-       fresh route, 165 removed and 45 signal nets sent to be routed again
+       fresh route, cleared in four routing ECO sessions (two stopped on SE
+       pins without access points, then 20 markers, then 0); sign-off's
+       routing passes
+     - 549.5 x 222.5 um
+     - ``top_route.rst``
+   * - slice-eco-4, top-place-17, top-cts-17, top-grt-17, top-route-17
+     - 5d38a1e, with 336c1e2 for the top (``make signoff`` from a clean
+       clone)
+     - both
+     - slice to GDS with SIGNOFF PASS; top stopped in the timing ECO
+       (GRT-0116 on the incremental global route)
+     - slice +12.3; top -38.9 after the tree, -17.4 at global route, -0.40
+       after the ECO's repairs (its own timing)
+     - top -65.4 ps at global route
+     - slice +2.76; top +9.7 after the tree, +7.1 at global route
+     - 0
+     - top 76 router markers, cleared by the routing ECO
      - 549.5 x 222.5 um
      - ``top_route.rst``

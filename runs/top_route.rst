@@ -567,3 +567,70 @@ the extracted parasitics read for each corner::
 Against top-final-13: 1.9 ps better on the worst path, 1.7 ns better in
 total, hold met. The timing ECO's own figure after repair (+20.6 ps) did
 not survive its fresh detailed route and the extraction after it.
+
+Sign-off items on top-final-16 (``signoff run --only
+slack,electrical,clocks,routing,lvs`` with ``-D top=`` the run 16 folder,
+its own ``--out``; signoff 1.6d, commit 336c1e2's tree):
+
+* slack: setup -51.0 ps at SS in func and bist (``mem_wr_data[349]`` into
+  ``u_write_arb.g_slot[1].data[349]``; 36 of 14,292 endpoints, 0.327 ns in
+  all), against top-final-13's -59.1 ps on 110 endpoints (1.22 ns); setup
+  at TT and hold at every corner pass (hold +2.9 ps)
+* electrical: 9 pins over the 320 ps slew limit at SS and 6 at TT and FF,
+  worst 0.377 ns at the D pins of ``g_slot[0]`` and ``g_slot[1].data[349]``
+  (top-final-13: 16 pins, 0.395 ns)
+* clocks: every item passes, port skew among them (top-final-13: 67.5 ps
+  at SS); the check fails only because its pending row now has nothing to
+  hold
+* routing passes; LVS fails only its wells item, 2,280 n-wells inside the
+  slice copies, as on every top before (the ``tool:`` row, tried again)
+
+The rest of the whole run (DRC, IR, power, benches, equivalence and the
+others) was not run on top-final-16 for want of time; top-final-13 stays
+the top of the whole run and of ``runs/signoff.csv``.
+
+A last ECO on top-final-16's routed database (flow variant ``run16e``,
+commit 78261f8) was tried: extraction, then the timing ECO's repairs with
+only the changed nets routed again. Its own timing read -29.1 ps setup and
+-3.5 ps hold before repair, with 9 slew misses; its slew repair then
+stopped on the global routes::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place14356/Y' and net 'net14355' at grid (296115, 196365): found route to 10 pins, expected 11
+
+The stage was taken out of the flow again (commit 3e1be79); the cause is
+not traced.
+
+make signoff from a clean checkout (run 17)
+-------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit 5d38a1e with an empty
+``build/`` from 05:24 to 07:27; commit 336c1e2, which changes only the
+top's routing ECO script and its make rule, was pulled into the clone
+before its top flow began (the slice's inputs are the same in both). Its
+report: 6 steps passed and 14 failed.
+
+* The slice (slice-eco-4): rebuilt to GDS and its views, and its whole
+  sign-off run says SIGNOFF PASS, 28 checks, with slice-eco-3's figures
+  (setup +12.3 ps, hold +2.76 ps, 27.064 mW).
+* The top (top-*-17, placed afresh): after the tree -38.9 ps setup and
+  +9.7 ps hold; global route -17.4 ps setup (TNS -65.4 ps) and +7.1 ps
+  hold, the best of any run; detailed route 76 violations in 31 minutes,
+  all with a supply net on one side, cleared by the routing ECO (191 grid
+  via cuts removed, two markers left at rails' last stacks). The timing
+  ECO's own timing went from -42.8 ps setup and -16.4 ps hold to -0.40 ps
+  and +5.00 ps, and its incremental global route of the 1,479 changed
+  nets then ended with congestion, which stopped the stage::
+
+    [INFO FLW-0802] 1479 nets changed by the repair, routed again globally
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+  The timing ECO now lets that global route end with congestion and hands
+  the guides to the detailed router (commit c3da4a8); that change has not
+  run yet. With no final top database, the top's sign-off, flat timing,
+  clock domain, SLVT share, counts, slice fit and top scan steps failed
+  for want of it; the top's sign-off still passed design, size, bench,
+  coverage and mutants. The scan shift of the slice and the four-state
+  check passed with their bad inputs failing as they should.
+* Run 17's routing steps were started again by hand from its saved
+  database with that change and stopped at once, since they could not end
+  within the session; run 17 has no routed top.

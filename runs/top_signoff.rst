@@ -335,3 +335,44 @@ the slices by their views. The clock domain is worse than on top-final-12
 scoreboard groups, up to 59 ps after the mean of the top's registers) set
 the insertion, and the second write slot's early branch widens the skew.
 The top has 52,191 placed instances, 13,252 of them taps.
+
+Sign-off items, flat timing and clock domain on top-final-16
+------------------------------------------------------------
+
+``signoff run signoff/seginus_vrf.toml --only
+slack,electrical,clocks,routing,lvs -D
+top=build/seginus_vrf/results/asap7/seginus_vrf/run16`` (signoff 1.6d, its
+own ``--out``), with the pending rows of top-final-13 in place::
+
+    OPEN  electrical   10 of 19 items passed, 269 s
+            fail slew/func/SS: 9 pins over; worst u_write_arb.g_slot[1].data[349]$_DFF_P_/D 0.377 ns (at most 0.32)
+    OPEN  slack        61 of 63 items passed, 270 s
+            fail setup/func/SS: -0.050996 ns (at least 0), mem_wr_data[349] to u_write_arb.g_slot[1].data[349]$_DFF_P_/D; 36 of 14292 endpoints miss, by 0.327 ns in all
+    OPEN  lvs          6 of 7 items passed, 309 s
+            fail wells: 2280 n-wells reach no tap (fill every row): 516.456,120.69 um, 378.216,120.69 um, ...
+    PASS  routing      6 of 6 items passed, 493 s
+    FAIL  clocks       24 of 25 items passed, 1691 s
+            fail pending/*: nothing fails under the pending row seginus_vrf:clocks: remove the row
+    figures: wire_length_um=6.5005e+05 period_ns=1 setup_slack_ns=-0.050996 hold_slack_ns=0.002878
+
+Every clocks item passes on top-final-16; its pending row stays for
+top-final-13, the top of the whole run. ``make flat-timing`` and ``make
+clock-domain`` with ``TOP_VARIANT=run16`` and slice-eco-3::
+
+    FLAT TIMING FAIL: mode func at SS, setup WNS -51.1 ps TNS -377.8 ps, hold WNS 14.5 ps TNS 0.0 ps
+    FLAT TIMING PASS: mode shift at SS, setup WNS 1306.1 ps TNS 0.0 ps, hold WNS 14.5 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode bist at SS, setup WNS -51.1 ps TNS -377.8 ps, hold WNS 14.5 ps TNS 0.0 ps
+    FLAT TIMING FAIL: mode func at FF, setup WNS 124.7 ps TNS 0.0 ps, hold WNS -10.8 ps TNS -958.2 ps
+    FLAT TIMING FAIL: mode shift at FF, setup WNS 1585.0 ps TNS 0.0 ps, hold WNS -10.8 ps TNS -958.2 ps
+    FLAT TIMING FAIL: mode bist at FF, setup WNS 124.7 ps TNS 0.0 ps, hold WNS -10.8 ps TNS -958.2 ps
+
+    CLOCK DOMAIN FAIL: insertion 676.1 ps, skew 129.6 ps over 26883 sinks at SS (limits 600 ps and 100 ps)
+    CLOCK DOMAIN PASS: insertion 494.5 ps, skew 88.4 ps over 26883 sinks at TT
+    CLOCK DOMAIN PASS: insertion 401.1 ps, skew 75.6 ps over 26883 sinks at FF
+
+The worst flat hold path at FF runs from the port ``alu_wr_data[365]``
+through the top into ``gen_slice[2].u_slice/alu_data_q[109]`` (-10.8 ps),
+which the top's sign-off, timing the slices by their views, reads as met;
+the top's timing ECO repairs hold to 5 ps on those views, which leaves no
+room for the in-slice difference. DRC, IR, power and the other checks of
+the whole run were not run on top-final-16.

@@ -17,7 +17,10 @@ before. The top is routed to a GDS over the eight slice copies
 after routing); its whole `signoff` run passes 25 checks, DRC and IR drop
 among them, and fails slack, electrical rules, the clocks' port skew, the
 record of its figures and LVS's wells item (`runs/top_route.rst`,
-`runs/top_signoff.rst`, `signoff/pending`).
+`runs/top_signoff.rst`, `signoff/pending`). A later top, top-final-16,
+reads -51.0 ps of setup and passes the clocks' items on the sign-off
+items run on it; `make signoff` has run end to end once, with the top
+stopping in its timing ECO (run 17).
 
 ## Targets
 
@@ -34,6 +37,7 @@ top are estimates.
 | line and branch coverage, top | at least 90% | 98.8% and 97.6% | signoff coverage in CI, 69fae74 |
 | mutants caught, top, all and control | 85% and 70% | 27 of 30, 16 of 20 | signoff mutants in CI, 69fae74 |
 | slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every figure as slice-eco-2's (27 checks and the record, which slice-eco-2 wrote) | slice-eco-3, 95f5068, rebuilt on this machine; slice-eco-2, e6308df (`runs/signoff.csv`) |
+| `make signoff` from a clean checkout | every level to GDS and signed off | ran end to end: slice SIGNOFF PASS (slice-eco-4, same figures); top stopped in its timing ECO (GRT-0116), so 14 of 20 steps failed | run 17, 5d38a1e with 336c1e2 for the top |
 | slice setup and hold | met | +12.3 ps setup (SS), +2.76 ps hold (FF) | slice-eco-2, e6308df |
 | slice clock slew and port skew (sign-off) | 60 ps and 50 ps | 29.0 ps worst slew, 16.0 ps port skew, 308 ps mean latency at SS | slice-eco-2, e6308df |
 | slice IR drop at power-virus power | 0.8% (the slice's share) | 0.27% (1.87 mV on VDD, 1.88 mV on VSS) | slice-eco-2, e6308df |
@@ -49,7 +53,9 @@ top are estimates.
 | top detailed routing, after the timing ECO | no violation | 65 router markers after the ECO's fresh route; the routing ECO removed 162 grid via cuts, routed two signal nets again and left one marker at a rail's last via stack; sign-off's routing check passes | top-final-13, 95f5068 |
 | top setup and hold after the timing ECO (flow's final report) | met | -81.8 ps setup (TNS -5.82 ns), hold +1.96 ps; the ECO's own timing read -63.6 ps after its setup repair | top-final-13, 95f5068 |
 | top setup and hold (sign-off) | met | -59.1 ps setup at SS (110 endpoints, 1.22 ns in all, memory return registers); setup at TT and hold at every corner pass | top-final-13, 95f5068 (whole run) |
+| top setup and hold (sign-off), gated branches balanced | met | -51.0 ps setup at SS (36 endpoints, 0.327 ns in all, memory return registers); hold met (+2.9 ps); sign-off items slack, electrical, clocks, routing and LVS only | top-final-16, 5338f5c with the routing ECO of 336c1e2 |
 | top slew (sign-off) | 320 ps | 16 pins over at SS, 4 at TT and FF, worst 0.395 ns at memory return data registers | top-final-13, 95f5068 |
+| top slew and clocks (sign-off), gated branches balanced | 320 ps; 60 ps and 50 ps | 9 pins over at SS (6 at TT and FF), worst 0.377 ns; every clocks item passes, port skew among them | top-final-16 |
 | top clock slew and port skew (sign-off) | 60 ps at TT, 50 ps | clock pin slew 56.9 ps at TT passes; port skew 67.5 ps at SS and 50.4 ps at TT fail (the second write slot's registers early) | top-final-13, 95f5068 |
 | top routing, DRC and LVS (sign-off) | clean | routing passes; DRC clean in the 253 of 1,265 windows that the deck drew; LVS fails only its wells item (a `tool:` row) | top-final-13, 95f5068 |
 | top IR drop at power-virus power | 1.6% | 1.22% (8.53 mV, VDD), 0.90% on VSS; maps in `runs/images` | top-final-13, 95f5068 |
@@ -57,9 +63,11 @@ top are estimates.
 | top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-13 with slice-eco-3 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, IR, power, benches, gate simulation, equivalence, mutants, routing among them); slack, electrical, clocks, record and LVS wells fail | top-final-13, 95f5068, the last whole run (`runs/signoff.csv`: slack from it, the other top figures within 2% of run 10's) |
 | flat timing across the hierarchy | met | fails: setup -34.3 ps at SS (func, bist; TNS -0.31 ns), hold -7.4 ps at SS; FF and shift pass | `make flat-timing` on top-final-13 and slice-eco-3 |
+| flat timing across the hierarchy, gated branches balanced | met | fails: setup -51.1 ps at SS (TNS -0.38 ns), hold -10.8 ps at FF in every mode (ports into the slices) | `make flat-timing` on top-final-16 and slice-eco-3 |
 | block placed instances | about 199,000 | 240,063, 20.6% over (top 52,191 placed, 13,252 of them taps; slice 23,484) | `make counts`, top-final-13 and slice-eco-3 |
 | SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-13 with slice-eco-3 |
 | clock insertion and skew, whole domain | 600 ps and 100 ps | 699.3 ps and 156.2 ps at SS, 507.7 and 106.4 at TT fail; 404.3 and 87.5 at FF pass; 26,883 sinks | `make clock-domain` on top-final-13 |
+| clock insertion and skew, whole domain, gated branches balanced | 600 ps and 100 ps | 676.1 ps and 129.6 ps at SS fail; 494.5 and 88.4 at TT and 401.1 and 75.6 at FF pass | `make clock-domain` on top-final-16 |
 
 ## Status
 
@@ -100,25 +108,40 @@ slot's registers early); the whole clock domain's insertion and skew
 ps against 250 ps); the top's wells item, where `signoff` itself reports
 n-wells inside the hardened slices that it does not check (a `tool:` row,
 the same on top-final-13; the slice's own run passes wells and LVS and
-stands in); `make signoff`, which has not run end to end. The block's
+stands in); `make signoff`, which ran end to end once but whose top flow stopped in the timing ECO (run 17). The block's
 instance count is 20.6% above the specification's estimate of about
 199,000 (an estimate, not a limit), and 13,252 of the top's 52,191
 instances are taps.
 
-Two flow changes since top-final-13 have been judged at the tree and at
-global routing only: early gated branches balanced with buffers before
-their clock gates (top-cts-14: 3,644 hold buffers against 6,673), and a
-last setup repair at the end of global routing and after the timing ECO's
-hold repair (top-grt-15: -61.7 ps against -137.6 ps on the same tree).
-On run 16, which has both, the timing ECO's own timing read +20.6 ps of
-setup and +1.55 ps of hold after its repair (top-final-13's: -63.6 ps and
-+5.07 ps), before its fresh detailed route, which ended at 196 router
-violations. Run 16 was stopped in the routing ECO after that route, which
-was routing the whole scan enable net again for one pin without an access
-point, so it has no final database or sign-off figures
-(`runs/top_route.rst`).
+Two flow changes since top-final-13 (early gated branches balanced with
+buffers before their clock gates, and a last setup repair at the end of
+global routing and after the timing ECO's hold repair) were taken to a GDS
+in top-final-16, whose routing ECO now runs in rounds (`runs/top_route.rst`).
+Its sign-off items slack, electrical, clocks, routing and LVS were run
+(not the whole run): setup -51.0 ps at SS on 36 endpoints (0.327 ns in
+all), hold met, 9 slew pins at SS (worst 0.377 ns), every clocks item
+passing (port skew among them), routing passing and LVS failing only its
+wells `tool:` row. Its flat timing reads -51.1 ps of setup at SS and -10.8
+ps of hold at FF (ports into the slices), and its clock domain 676.1 ps and
+129.6 ps at SS, with TT and FF passing. top-final-13 stays the top of the
+whole sign-off run.
 
-Weaknesses found on the way: the top's global placement does not repeat
+`make signoff` ran end to end once from a clean clone (run 17): the slice
+rebuilt to SIGNOFF PASS with the same figures, and the top, placed afresh,
+reached -17.4 ps of setup at global route (the best of any run) and stopped
+in its timing ECO on congestion in the incremental global route (GRT-0116),
+so every step that needs the final top failed. The timing ECO now lets that
+route end with congestion for the detailed router; that change has not run.
+
+Weaknesses found on the way: incremental detailed routing on the routed
+top stops on scan enable pins without an access point on nets that the ECO
+did not touch (two on top-eco-16), each costing a session of about four
+minutes; the slice's ECO still routes such a net again in the same session,
+which on the top took the router to over 12,000 violations (not met on the
+slice); a last ECO on top-final-16's routed database stopped in its slew
+repair with RSZ-0074 (not traced), so the routed top keeps the timing
+ECO's misses; the timing ECO's own timing after repair (+20.6 ps on run 16)
+does not survive its fresh detailed route (-51.0 ps at sign-off); the top's global placement does not repeat
 from the same floorplan database at the same thread count on the same
 machine (top-place-13 and top-place-14), nor did the rebuilt top repeat run
 11c, while the slice repeated slice-eco-2 exactly on a new machine; the
