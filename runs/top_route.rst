@@ -633,4 +633,4 @@ report: 6 steps passed and 14 failed.
   check passed with their bad inputs failing as they should.
 * Run 17's routing steps were started again by hand from its saved
   database with that change and stopped at once, since they could not end
-  within the session; run 17 has no routed top.
+  in the time left; run 17 has no routed top.
