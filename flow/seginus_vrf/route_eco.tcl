@@ -7,8 +7,9 @@
 #   - where a supply net is one side, the grid vias with a cut or landing on M3 that
 #     touch the marker are removed; the rail stays joined to the M7 straps by the stacks
 #     either side of it, and the signal wire is left as it is
-#   - where only signal nets are named, those nets lose their wires and the router
-#     routes them again, and must then report nothing
+#   - where only signal nets are named, or a supply and signal nets meet on another
+#     layer than M3, the signal nets lose their wires and the router routes them
+#     again, and must then report nothing
 #   - a grid via that is the last stack of its rail piece stays, since removing it
 #     would leave the rail unpowered; its marker is left and counted
 #   - a Recheck marker (one net, an area the router left unchecked) is logged and left
@@ -181,8 +182,19 @@ foreach marker $markers {
     }
     continue
   }
+  # Grid vias are cleared on $layer_name only. A marker on another layer between a
+  # supply and a signal net (on make signoff's top after the timing ECO's route: an M5
+  # wire of a signal net beside a VDD strap on M5) leaves the supply's shape as it is
+  # and sends the signal nets back to the router, which routes them clear of it.
   if {$layer ne $layer_name} {
-    utl::error FLW 774 "$type between $sources on $layer: grid vias are cleared on $layer_name only"
+    if {![llength $signals]} {
+      utl::error FLW 774 "$type between $sources on $layer: only supply nets, and grid vias are cleared on $layer_name only"
+    }
+    utl::info FLW 788 "$type between $sources on $layer: the supply shape stays; [join [lmap net $signals {$net getName}]] routed again"
+    foreach net $signals {
+      dict set signal_nets [$net getName] $net
+    }
+    continue
   }
   set candidates {}
   set last_stack 0
