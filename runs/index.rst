@@ -328,3 +328,23 @@ area is the die. Records of each run are beside this file.
      - top 76 router markers, cleared by the routing ECO
      - 549.5 x 222.5 um
      - ``top_route.rst``
+   * - slice-eco-5, top-place-18, top-cts-18, top-grt-18, top-final-18
+     - df973b8 (``make signoff`` from a clean clone on a new machine),
+       with 025aedf for the top's second routing ECO, run by hand
+     - both
+     - slice to GDS with SIGNOFF PASS; top to GDS after the timing ECO;
+       whole top sign-off run (SIGNOFF FAIL, 25 pass)
+     - slice +12.3; top -38.1 after the tree, -41.9 at global route,
+       +20.2 after the ECO's repairs (its own timing), -34.4 final
+       report, -30.0 at sign-off (SS)
+     - top -194.4 ps at global route, -362.8 ps final report, -233.1 ps
+       sign-off
+     - slice +2.76; top +9.4 after the tree, +6.4 at global route, -0.60
+       final report and sign-off
+     - 0
+     - 62 router markers cleared by the first routing ECO; 68 after the
+       ECO's fresh route, cleared in one round once it routed a signal
+       net against an M5 strap again (025aedf); sign-off's routing and DRC
+       pass
+     - 549.5 x 222.5 um
+     - ``top_route.rst``, ``top_signoff.rst``

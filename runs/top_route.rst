@@ -634,3 +634,77 @@ report: 6 steps passed and 14 failed.
 * Run 17's routing steps were started again by hand from its saved
   database with that change and stopped at once, since they could not end
   in the time left; run 17 has no routed top.
+
+make signoff from a clean checkout (run 18)
+-------------------------------------------
+
+On a new machine with an empty ``build/``, ``make signoff`` ran in a fresh
+clone of commit df973b8 from 13:44 (its first pass). Stage times: slice to
+GDS and views about an hour; top tree with its repair 17 minutes,
+global route 37 minutes, detailed route 52 minutes (45 in the
+router), the timing ECO 80 minutes with its fresh detailed route, the
+second routing ECO 15 minutes, final 9 minutes.
+
+* The slice (slice-eco-5): rebuilt to GDS and its views; its whole
+  sign-off run says SIGNOFF PASS, 28 checks, with slice-eco-3's figures
+  (setup +12.3 ps, hold +2.76 ps, 27.064 mW).
+* The top (top-*-18, placed afresh): after the tree -38.1 ps setup and
+  +9.4 ps hold (5,533 hold buffers); at global route -41.9 ps (TNS
+  -194.4 ps) and +6.4 ps hold, 718,840 um of wire; detailed route 62
+  violations, all with a supply net on one side, cleared by the first
+  routing ECO (169 grid via cuts removed).
+* Timing ECO (commit c3da4a8's incremental global route, its first run):
+  13 register clock pins moved to nearer leaf nets; its own timing went
+  from -49.7 ps setup (TNS -389.9 ps) and -22.5 ps hold to +20.2 ps and
+  +5.00 ps; 1,667 changed nets were routed again globally and this time
+  the route ended without congestion. The fresh detailed route of every
+  signal net ended with 68 violations (66 shorts to supply shapes on M3,
+  two spacings).
+* The second routing ECO stopped on one marker that the script had no rule
+  for, a spacing between a signal net's M5 wire and a VDD strap on M5::
+
+    [ERROR FLW-0774] Metal Spacing between VDD net19535 on M5: grid vias are cleared on M3 only
+
+  The top flow failed there, and the first pass was stopped while the
+  top's sign-off ran on no final database. Commit 025aedf sends the
+  signal net of such a marker back to the router and leaves the supply's
+  shape (FLW-0788). The clone was brought to 025aedf and the routing ECO
+  was run by hand from the same database, with the make rule's own
+  command, and the route stage's stamp saved for its new inputs; one round
+  removed 172 grid via cuts and routed five signal nets again, clean, and
+  ``make final-top`` then wrote the GDS (top-final-18). The rest of make
+  signoff's steps were run from the same clone by a copy of its script
+  with the top's sign-off beside the project's checks; the slice's steps
+  stand from the first pass.
+* Flow's final report (top-final-18): setup -34.37 ps at SS (TNS
+  -362.8 ps), hold -0.60 ps.
+* Flat timing on top-final-18 with slice-eco-5 (``make flat-timing``):
+  four of six runs fail. Setup -12.9 ps at SS (TNS -49.8 ps) on the
+  enables of scoreboard and issue clock gates; hold -34.2 ps at SS (TNS
+  -1.25 ns) on the memory return's slot registers
+  (``mem_wr_data[173]`` to ``u_write_arb.g_slot[1].data[173]``) and
+  -33.8 ps at FF (TNS -6.72 ns) on ports into the slices
+  (``alu_wr_data[948]`` to ``gen_slice[7].u_slice`` ``alu_data_q[52]``,
+  through three hold buffers in the slice). Shift passes at both
+  corners. In the SS path the port's external delay refers to a clock
+  arrival of 539.2 ps, while the flow read the mean of the top's registers
+  at 660.4 ps after the tree; the flat script reads the constraints, and
+  with them the port reference, before the parasitics (its comment says
+  why), so the reference probably lacks the clock wires' delay and the
+  port paths are timed about 120 ps early. That is a weakness of the
+  project's check, not traced further in this run, and the figures stand
+  as its verdict.
+* The slice's timing views give the clock port no transition (the view's
+  constraint is written from an SDC that drives no port). On slice-eco-5
+  at FF, the hold requirement at ``alu_data_q[109]`` from its port rose
+  from 203.6 to 209.9 ps with 40 ps of transition on ``clk`` and to
+  211.3 ps with 60 ps (a probe with ``set_input_transition``, not in the
+  flow); the tree left 133.3 ps of slew at ``gen_slice[7].u_slice/clk``
+  before its repairs. So the views read hold into the slices some 6 to
+  8 ps better than the slices see it, which is part of the gap between
+  the top's sign-off and flat timing.
+* Whole clock domain (``make clock-domain``): 703.3 ps and 143.1 ps at SS,
+  524.4 ps and 114.9 ps at TT (fail), 421.4 ps and 98.1 ps at FF (pass);
+  the slice alone as before (345.9 ps and 58.1 ps at SS).
+* Counts: 239,294 placed instances (+20.2% against the estimate); SLVT
+  share 0%; slice fit passes.

@@ -376,3 +376,46 @@ which the top's sign-off, timing the slices by their views, reads as met;
 the top's timing ECO repairs hold to 5 ps on those views, which leaves no
 room for the in-slice difference. DRC, IR, power and the other checks of
 the whole run were not run on top-final-16.
+
+top-final-18: whole run from make signoff (run 18)
+--------------------------------------------------
+
+``signoff run signoff/seginus_vrf.toml -j 8`` on top-final-18 (the top of
+``make signoff``'s run 18, commit df973b8 with the routing ECO of 025aedf;
+slice-eco-5 beneath), beside the project's checks, 18:59 to 20:03. Its
+verdict and open items, excerpted from its log::
+
+    OPEN  electrical   10 of 19 items passed, 746 s
+            fail slew/func/SS: 13 pins over; worst place14274/Y 0.336 ns (at most 0.32), _25375_/Y 0.3322 ns (at most 0.32)
+            fail slew/func/TT: 4 pins over; worst u_write_arb.g_slot[1].data[381]$_DFF_P_/D 0.3274 ns (at most 0.32)
+            fail slew/func/FF: 2 pins over; worst u_write_arb.g_slot[1].data[381]$_DFF_P_/D 0.3263 ns (at most 0.32)
+    OPEN  slack        58 of 63 items passed, 749 s
+            fail setup/func/SS: -0.029953 ns (at least 0), mem_wr_data[381] to u_write_arb.g_slot[0].data[381]$_DFF_P_/D; 28 of 14292 endpoints miss, by 0.2331 ns in all
+            fail hold/func/FF: -0.000604 ns (at least 0), u_collect_ctl.p1_fields[41]$_DFF_P_/QN to u_collect_ctl.p2_fields[41]$_DFF_P_/D; 1 of 14290 endpoints miss, by 0.000604 ns in all
+    OPEN  lvs          6 of 7 items passed, 783 s
+            fail wells: 2280 n-wells reach no tap (fill every row): 516.456,120.69 um, 378.216,120.69 um, ...
+    PASS  ir           2 of 2 items passed, 1335 s
+    PASS  routing      6 of 6 items passed, 1894 s
+    OPEN  clocks       20 of 24 items passed, 2180 s
+            fail port_skew/func/SS/core_clk: 0.064951 ns (at most 0.05), u_issue_seq.skid_op[93]$_DFF_P_/CLK at 0.5792, mean 0.6441; 183 of 2527 port registers over
+            fail port_skew/func/TT/core_clk: 0.054594 ns (at most 0.05), u_issue_seq.skid_op[93]$_DFF_P_/CLK at 0.4178, mean 0.4724; 82 of 2527 port registers over
+    PASS  mutants      2 of 2 items passed, 3065 s
+    PASS  drc          3 of 3 items passed, 3683 s
+    FAIL  record       20 of 21 items passed, 0 s
+            fail setup_slack_ns: -0.029953, recorded as -0.059106 (within 0.02)
+    SIGNOFF FAIL seginus_vrf (not signed off): 25 passed; failed: record; open: lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The bist and shift modes read the same as func on each of those items.
+IR drop 1.10% on VDD (7.71 mV) and 0.75% on VSS against 1.6%; power
+247.95 mW; DRC clean in the deck's 253 sampled windows of 1,265; clock pin
+slew 40.9 ps at TT. The record failed only because ``runs/signoff.csv``
+still held top-final-13's setup; ``signoff run --only slack --record`` on
+the same layout then wrote top-final-18's setup and hold there.
+
+Against top-final-16 the setup is 21 ps better and on 28 endpoints (0.23
+ns in all), the slew misses fewer and smaller, and hold misses by 0.6 ps
+on one top register pair; the port skew, which top-final-16 passed, fails
+again (an issue-sequencer skid register 65 ps before the mean at SS), so
+the tree's balance of the port registers does not repeat from run to run.
+The flat timing and clock domain figures of the same layout are in
+``runs/top_route.rst`` (run 18).

@@ -9,18 +9,18 @@ macros each, 64 in all) under a top level (`seginus_vrf`).
 
 ![Top level, top-final-13](runs/images/seginus_vrf_final.png)
 
-The block is **not signed off**. The slice is: its whole `signoff` run on
-slice-eco-3, rebuilt from a clean checkout on this machine, says SIGNOFF
-PASS (28 checks), every figure as that of slice-eco-2 on the machine
-before. The top is routed to a GDS over the eight slice copies
-(top-final-13, rebuilt from synthesis on this machine, with the timing ECO
-after routing); its whole `signoff` run passes 25 checks, DRC and IR drop
-among them, and fails slack, electrical rules, the clocks' port skew, the
-record of its figures and LVS's wells item (`runs/top_route.rst`,
-`runs/top_signoff.rst`, `signoff/pending`). A later top, top-final-16,
-reads -51.0 ps of setup and passes the clocks' items on the sign-off
-items run on it; `make signoff` has run end to end once, with the top
-stopping in its timing ECO (run 17).
+The block is **not signed off**. The slice is: its whole `signoff` run
+says SIGNOFF PASS (28 checks) on slice-eco-5, rebuilt by `make signoff`
+from a clean checkout on a new machine with every figure as slice-eco-2's
+and slice-eco-3's. The top is routed to a GDS over the eight slice copies
+(top-final-18, the same `make signoff` run 18); its whole `signoff` run
+passes 25 checks, DRC, IR drop and routing among them, and leaves open
+slack (-30.0 ps setup at SS on 28 memory return endpoints, hold -0.6 ps on
+one), electrical rules (13 slew pins), the clocks' port skew (65.0 ps) and
+LVS's wells item (a `tool:` row) (`runs/top_route.rst`,
+`runs/top_signoff.rst`, `signoff/pending`). `make signoff` has not yet run
+end to end in one piece: in run 18 the top's second routing ECO stopped on
+a marker that it had no rule for, and was finished by hand with the fix.
 
 ## Targets
 
@@ -37,7 +37,7 @@ top are estimates.
 | line and branch coverage, top | at least 90% | 98.8% and 97.6% | signoff coverage in CI, 69fae74 |
 | mutants caught, top, all and control | 85% and 70% | 27 of 30, 16 of 20 | signoff mutants in CI, 69fae74 |
 | slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every figure as slice-eco-2's (27 checks and the record, which slice-eco-2 wrote) | slice-eco-3, 95f5068, rebuilt on this machine; slice-eco-2, e6308df (`runs/signoff.csv`) |
-| `make signoff` from a clean checkout | every level to GDS and signed off | ran end to end: slice SIGNOFF PASS (slice-eco-4, same figures); top stopped in its timing ECO (GRT-0116), so 14 of 20 steps failed | run 17, 5d38a1e with 336c1e2 for the top |
+| `make signoff` from a clean checkout | every level to GDS and signed off | run 18 on a new machine: slice SIGNOFF PASS (slice-eco-5, same figures); the top's second routing ECO stopped on an M5 marker (FLW-0774) and was finished by hand with its fix, then 15 of the 17 remaining steps passed (flat timing and clock domain failed on their figures; top sign-off SIGNOFF FAIL) | run 18, df973b8 with 025aedf for the top's last routing ECO (run 17, 5d38a1e: top stopped in its timing ECO) |
 | slice setup and hold | met | +12.3 ps setup (SS), +2.76 ps hold (FF) | slice-eco-2, e6308df |
 | slice clock slew and port skew (sign-off) | 60 ps and 50 ps | 29.0 ps worst slew, 16.0 ps port skew, 308 ps mean latency at SS | slice-eco-2, e6308df |
 | slice IR drop at power-virus power | 0.8% (the slice's share) | 0.27% (1.87 mV on VDD, 1.88 mV on VSS) | slice-eco-2, e6308df |
@@ -61,13 +61,20 @@ top are estimates.
 | top IR drop at power-virus power | 1.6% | 1.22% (8.53 mV, VDD), 0.90% on VSS; maps in `runs/images` | top-final-13, 95f5068 |
 | top power, power-virus run | (estimate in the plan) | 247.8 mW, each slice counted at its own 27.06 mW | top-final-13, 95f5068 |
 | top scan shift, final netlists | every chain | all 18 chains pass | `make scan-top`, top-final-13 with slice-eco-3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, IR, power, benches, gate simulation, equivalence, mutants, routing among them); slack, electrical, clocks, record and LVS wells fail | top-final-13, 95f5068, the last whole run (`runs/signoff.csv`: slack from it, the other top figures within 2% of run 10's) |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, IR, power, benches, gate simulation, equivalence, mutants, routing among them); slack, electrical, clocks, record and LVS wells fail | top-final-13, 95f5068, an earlier whole run |
 | flat timing across the hierarchy | met | fails: setup -34.3 ps at SS (func, bist; TNS -0.31 ns), hold -7.4 ps at SS; FF and shift pass | `make flat-timing` on top-final-13 and slice-eco-3 |
 | flat timing across the hierarchy, gated branches balanced | met | fails: setup -51.1 ps at SS (TNS -0.38 ns), hold -10.8 ps at FF in every mode (ports into the slices) | `make flat-timing` on top-final-16 and slice-eco-3 |
 | block placed instances | about 199,000 | 240,063, 20.6% over (top 52,191 placed, 13,252 of them taps; slice 23,484) | `make counts`, top-final-13 and slice-eco-3 |
 | SLVT share | at most 25% of instances | 0% | `make slvt-share`, top-final-13 with slice-eco-3 |
 | clock insertion and skew, whole domain | 600 ps and 100 ps | 699.3 ps and 156.2 ps at SS, 507.7 and 106.4 at TT fail; 404.3 and 87.5 at FF pass; 26,883 sinks | `make clock-domain` on top-final-13 |
 | clock insertion and skew, whole domain, gated branches balanced | 600 ps and 100 ps | 676.1 ps and 129.6 ps at SS fail; 494.5 and 88.4 at TT and 401.1 and 75.6 at FF pass | `make clock-domain` on top-final-16 |
+| top setup and hold (sign-off), make signoff | met | -30.0 ps setup at SS (28 endpoints, 0.233 ns in all, memory return registers); hold -0.6 ps at FF on one top register; TT met | top-final-18, run 18 (whole run; `runs/signoff.csv`) |
+| top slew and clocks (sign-off), make signoff | 320 ps; 60 ps and 50 ps | 13 pins over at SS (worst 0.336 ns), 4 at TT, 2 at FF; clock pin slew 40.9 ps at TT passes; port skew 65.0 ps at SS and 54.6 ps at TT fail | top-final-18, run 18 |
+| top IR drop, power, DRC, routing (sign-off), make signoff | 1.6%; clean | IR 1.10% (7.71 mV, VDD), 0.75% on VSS; 247.95 mW; DRC clean in 253 of 1,265 windows; routing passes | top-final-18, run 18 |
+| top sign-off, make signoff | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, electrical, clocks and LVS wells (`tool:`) open; record failed on top-final-13's recorded setup, since renewed | top-final-18, run 18, the last whole run |
+| flat timing across the hierarchy, make signoff | met | fails: setup -12.9 ps at SS; hold -34.2 ps at SS and -33.8 ps at FF on port paths (see `signoff/pending` for the check's port reference); shift passes | `make flat-timing` on top-final-18 and slice-eco-5 |
+| clock insertion and skew, whole domain, make signoff | 600 ps and 100 ps | 703.3 and 143.1 ps at SS, 524.4 and 114.9 ps at TT fail; 421.4 and 98.1 ps at FF pass | `make clock-domain` on top-final-18 |
+| block placed instances, SLVT share, make signoff | about 199,000; at most 25% | 239,294 (+20.2%); 0% SLVT | `make counts`, `make slvt-share`, top-final-18 |
 
 ## Status
 
@@ -86,9 +93,9 @@ self-checking testbench; the RTL of both levels with the bench passing and
 the three bench goals met; coverage and mutants above their bars at both
 levels; the slice routed to GDS and signed off (SIGNOFF PASS on
 slice-eco-2, and on slice-eco-3, rebuilt from a clean checkout on another
-new machine with every figure the same); every path of the placed top
+new machine with every figure the same, and on slice-eco-5 from `make signoff`); every path of the placed top
 within the placement target (top-place-13); the top routed to a GDS whose
-routing passes sign-off (top-final-13), with a whole sign-off run on it
+routing passes sign-off (top-final-13, and top-final-18 from `make signoff`), with a whole sign-off run on each
 (DRC clean in the deck's sampled windows, IR drop 1.22% against 1.6%,
 benches, gate simulation, equivalence and mutants passing); the project's
 SLVT share, count and slice fit checks, the scan shift simulation of the
@@ -96,44 +103,41 @@ final netlists of both levels (all 18 chains), and the four-state reset
 check, each seen to fail on a bad input; the IR maps of both levels from
 the power-virus run (`runs/images`; the top's from top-final-13).
 
-Open, each listed in `signoff/pending` with its figure: setup of the
-routed top (top-final-13: -59.1 ps at SS on the memory return registers,
-110 endpoints, 1.22 ns in all; hold is met), and with it the flat timing
-across the hierarchy (-34.3 ps setup and -7.4 ps hold at SS); slew on 16
-pins at SS (worst 0.395 ns at memory return data registers); the clocks'
-port skew (67.5 ps at SS and 50.4 ps at TT against 50 ps: the second write
-slot's registers early); the whole clock domain's insertion and skew
-(699.3 ps and 156.2 ps at SS, 507.7 and 106.4 ps at TT, against 600 and
-100 ps; FF passes), and the slice's insertion against its plan share (346
-ps against 250 ps); the top's wells item, where `signoff` itself reports
-n-wells inside the hardened slices that it does not check (a `tool:` row,
-the same on top-final-13; the slice's own run passes wells and LVS and
-stands in); `make signoff`, which ran end to end once but whose top flow stopped in the timing ECO (run 17). The block's
-instance count is 20.6% above the specification's estimate of about
-199,000 (an estimate, not a limit), and 13,252 of the top's 52,191
-instances are taps.
+Open, each listed in `signoff/pending` with its figure, from top-final-18
+(`make signoff`, run 18, the last whole sign-off run): setup of the routed
+top, -30.0 ps at SS on 28 memory return endpoints (0.233 ns in all), and
+hold, -0.6 ps at FF on one top register pair; slew on 13 pins at SS
+(worst 0.336 ns) at the ends of the memory return's long nets; the clocks'
+port skew (65.0 ps at SS and 54.6 ps at TT against 50 ps; top-final-16
+passed it with the same flow); flat timing across the hierarchy (-12.9 ps
+setup at SS, about -34 ps hold on port paths at SS and FF, where the
+check's own port reference is suspect); the whole clock domain's insertion
+and skew (703.3 ps and 143.1 ps at SS, 524.4 and 114.9 ps at TT, against
+600 and 100 ps; FF passes), and the slice's insertion against its plan
+share (346 ps against 250 ps); the top's wells item, where `signoff`
+itself reports n-wells inside the hardened slices that it does not check
+(a `tool:` row, tried again on top-final-18 with the same result; the
+slice's own run passes wells and LVS and stands in); `make signoff`,
+whose run 18 needed its top's last routing ECO finished by hand with the
+fix it called for (025aedf), so it has not run end to end in one piece.
+The block's instance count is 20.2% above the specification's estimate of
+about 199,000 (an estimate, not a limit). The IR maps in `runs/images`
+are still top-final-13's; the layout picture is top-final-18's.
 
-Two flow changes since top-final-13 (early gated branches balanced with
-buffers before their clock gates, and a last setup repair at the end of
-global routing and after the timing ECO's hold repair) were taken to a GDS
-in top-final-16, whose routing ECO now runs in rounds (`runs/top_route.rst`).
-Its sign-off items slack, electrical, clocks, routing and LVS were run
-(not the whole run): setup -51.0 ps at SS on 36 endpoints (0.327 ns in
-all), hold met, 9 slew pins at SS (worst 0.377 ns), every clocks item
-passing (port skew among them), routing passing and LVS failing only its
-wells `tool:` row. Its flat timing reads -51.1 ps of setup at SS and -10.8
-ps of hold at FF (ports into the slices), and its clock domain 676.1 ps and
-129.6 ps at SS, with TT and FF passing. top-final-13 stays the top of the
-whole sign-off run.
+Earlier tops: top-final-13 (whole run: setup -59.1 ps on 110 endpoints,
+16 slew pins, port skew 67.5 ps) and top-final-16 (sign-off items only:
+setup -51.0 ps on 36 endpoints, 9 slew pins, every clocks item passing);
+run 17, the first `make signoff`, stopped in the timing ECO on congestion
+in its incremental global route (GRT-0116), which run 18's timing ECO,
+now allowed to end that route with congestion, did not meet.
 
-`make signoff` ran end to end once from a clean clone (run 17): the slice
-rebuilt to SIGNOFF PASS with the same figures, and the top, placed afresh,
-reached -17.4 ps of setup at global route (the best of any run) and stopped
-in its timing ECO on congestion in the incremental global route (GRT-0116),
-so every step that needs the final top failed. The timing ECO now lets that
-route end with congestion for the detailed router; that change has not run.
-
-Weaknesses found on the way: incremental detailed routing on the routed
+Weaknesses found on the way: the slice's timing views give the clock port
+no transition, so the top reads hold into the slices 6 to 8 ps better than
+the slices see it with 40 to 60 ps of clock slew at their pins (a probe on
+slice-eco-5, `runs/top_route.rst`); the flat timing check reads the
+constraints before the parasitics, and its port reference (539.2 ps at SS)
+lies about 120 ps before the top registers' mean arrival, so its port path
+figures are probably off by that much (not traced); incremental detailed routing on the routed
 top stops on scan enable pins without an access point on nets that the ECO
 did not touch (two on top-eco-16), each costing a session of about four
 minutes; the slice's ECO still routes such a net again in the same session,
@@ -194,7 +198,7 @@ then the timing ECO: extraction, clock pins moved to nearer leaves, slew,
 setup and hold repair on the extracted parasitics, a fresh detailed route
 and the routing ECO again; the routing ECO runs in rounds of one session
 each, up to eight, and a round that the router stops on a pin without an
-access point runs again with that pin's net routed again too), `final-top`, `placed-timing-top` (the placed top's setup before
+access point runs again with that pin's net routed again too, and a marker between a supply and a signal net on another layer than M3 sends the signal net back to the router), `final-top`, `placed-timing-top` (the placed top's setup before
 repair) and `bumps-top`; the checks `flat-timing`,
 `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`,
 `scan-top`, `xcheck`, each with a `-bad` twin; `picture-slice`,
