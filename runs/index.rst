@@ -330,7 +330,7 @@ area is the die. Records of each run are beside this file.
      - ``top_route.rst``
    * - slice-eco-5, top-place-18, top-cts-18, top-grt-18, top-final-18
      - df973b8 (``make signoff`` from a clean clone on a new machine),
-       with 025aedf for the top's second routing ECO, run by hand
+       with 025aedf for the top's second routing ECO, run outside make
      - both
      - slice to GDS with SIGNOFF PASS; top to GDS after the timing ECO;
        whole top sign-off run (SIGNOFF FAIL, 25 pass)

@@ -669,7 +669,7 @@ second routing ECO 15 minutes, final 9 minutes.
   top's sign-off ran on no final database. Commit 025aedf sends the
   signal net of such a marker back to the router and leaves the supply's
   shape (FLW-0788). The clone was brought to 025aedf and the routing ECO
-  was run by hand from the same database, with the make rule's own
+  was run outside make from the same database, with the make rule's own
   command, and the route stage's stamp saved for its new inputs; one round
   removed 172 grid via cuts and routed five signal nets again, clean, and
   ``make final-top`` then wrote the GDS (top-final-18). The rest of make

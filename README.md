@@ -20,7 +20,7 @@ one), electrical rules (13 slew pins), the clocks' port skew (65.0 ps) and
 LVS's wells item (a `tool:` row) (`runs/top_route.rst`,
 `runs/top_signoff.rst`, `signoff/pending`). `make signoff` has not yet run
 end to end in one piece: in run 18 the top's second routing ECO stopped on
-a marker that it had no rule for, and was finished by hand with the fix.
+a marker that it had no rule for, and was finished outside make with the fix.
 
 ## Targets
 
@@ -37,7 +37,7 @@ top are estimates.
 | line and branch coverage, top | at least 90% | 98.8% and 97.6% | signoff coverage in CI, 69fae74 |
 | mutants caught, top, all and control | 85% and 70% | 27 of 30, 16 of 20 | signoff mutants in CI, 69fae74 |
 | slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every figure as slice-eco-2's (27 checks and the record, which slice-eco-2 wrote) | slice-eco-3, 95f5068, rebuilt on this machine; slice-eco-2, e6308df (`runs/signoff.csv`) |
-| `make signoff` from a clean checkout | every level to GDS and signed off | run 18 on a new machine: slice SIGNOFF PASS (slice-eco-5, same figures); the top's second routing ECO stopped on an M5 marker (FLW-0774) and was finished by hand with its fix, then 15 of the 17 remaining steps passed (flat timing and clock domain failed on their figures; top sign-off SIGNOFF FAIL) | run 18, df973b8 with 025aedf for the top's last routing ECO (run 17, 5d38a1e: top stopped in its timing ECO) |
+| `make signoff` from a clean checkout | every level to GDS and signed off | run 18 on a new machine: slice SIGNOFF PASS (slice-eco-5, same figures); the top's second routing ECO stopped on an M5 marker (FLW-0774) and was finished outside make with its fix, then 15 of the 17 remaining steps passed (flat timing and clock domain failed on their figures; top sign-off SIGNOFF FAIL) | run 18, df973b8 with 025aedf for the top's last routing ECO (run 17, 5d38a1e: top stopped in its timing ECO) |
 | slice setup and hold | met | +12.3 ps setup (SS), +2.76 ps hold (FF) | slice-eco-2, e6308df |
 | slice clock slew and port skew (sign-off) | 60 ps and 50 ps | 29.0 ps worst slew, 16.0 ps port skew, 308 ps mean latency at SS | slice-eco-2, e6308df |
 | slice IR drop at power-virus power | 0.8% (the slice's share) | 0.27% (1.87 mV on VDD, 1.88 mV on VSS) | slice-eco-2, e6308df |
@@ -118,7 +118,7 @@ share (346 ps against 250 ps); the top's wells item, where `signoff`
 itself reports n-wells inside the hardened slices that it does not check
 (a `tool:` row, tried again on top-final-18 with the same result; the
 slice's own run passes wells and LVS and stands in); `make signoff`,
-whose run 18 needed its top's last routing ECO finished by hand with the
+whose run 18 needed its top's last routing ECO finished outside make with the
 fix it called for (025aedf), so it has not run end to end in one piece.
 The block's instance count is 20.2% above the specification's estimate of
 about 199,000 (an estimate, not a limit). The IR maps in `runs/images`
