@@ -554,7 +554,7 @@ routed 7 signal nets and the two SE nets again, in 14 minutes: 175, 26, 14,
     [INFO PSM-0040] All shapes on net VSS are connected.
     [INFO FLW-0778] routing ECO clean; 5_route.odb rewritten
 
-These sessions ran by hand on run 16's databases with the committed
+These sessions ran outside make on run 16's databases with the committed
 scripts (the last two with 336c1e2's loop, started from the pins already
 listed), since run 16's earlier steps were kept; ``make route-top`` runs the same rounds in one step. The
 flow's final report (top-final-16, GDS with the eight slice copies), with
@@ -631,7 +631,7 @@ report: 6 steps passed and 14 failed.
   for want of it; the top's sign-off still passed design, size, bench,
   coverage and mutants. The scan shift of the slice and the four-state
   check passed with their bad inputs failing as they should.
-* Run 17's routing steps were started again by hand from its saved
+* Run 17's routing steps were started again outside make from its saved
   database with that change and stopped at once, since they could not end
   in the time left; run 17 has no routed top.
 
