@@ -23,26 +23,31 @@ def stamp_path(work, stage):
     return os.path.join(work, "stamps", stage + ".sha256")
 
 
-# ORFS decides by file dates and a fresh checkout makes every input look new, so
-# kept results are moved forward in time, in their own order, to stay current.
+# ORFS decides by file dates. A fresh checkout makes every source look new, and a
+# restore of the other level's work makes its views look new (the top's synthesis was
+# redone after the slice's results had been moved forward past it). Kept results are
+# therefore moved to the last seconds before now, each file a millisecond after the one
+# before it in their own order, files of one date keeping one date: every kept result is
+# then newer than every source and view that was written before the restore.
 def shift_forward(work):
-    files = []
+    dates = {}
     for root, _, names in os.walk(work):
         if os.path.basename(root) == "stamps":
             continue
         for name in names:
             path = os.path.join(root, name)
             if not os.path.islink(path):
-                files.append(path)
-    if not files:
+                dates.setdefault(os.stat(path).st_mtime_ns, []).append(path)
+    if not dates:
         return
-    newest = max(os.stat(path).st_mtime for path in files)
-    delta = time.time() - newest
-    if delta <= 0:
-        return
-    for path in files:
-        info = os.stat(path)
-        os.utime(path, (info.st_atime + delta, info.st_mtime + delta))
+    now = time.time_ns()
+    step = 1_000_000
+    order = sorted(dates)
+    for rank, date in enumerate(order):
+        new = now - (len(order) - rank) * step
+        for path in dates[date]:
+            info = os.stat(path)
+            os.utime(path, ns=(info.st_atime_ns, new))
 
 
 def main():
