@@ -26,9 +26,11 @@ def stamp_path(work, stage):
 # ORFS decides by file dates. A fresh checkout makes every source look new, and a
 # restore of the other level's work makes its views look new (the top's synthesis was
 # redone after the slice's results had been moved forward past it). Kept results are
-# therefore moved to the last seconds before now, each file a millisecond after the one
-# before it in their own order, files of one date keeping one date: every kept result is
-# then newer than every source and view that was written before the restore.
+# therefore moved to the last milliseconds before now, each file a microsecond after the
+# one before it in their own order, files of one date keeping one date: every kept result
+# is then newer than every source and view that was written before the restore. (With a
+# millisecond a file, the window reached back three seconds, past the macro view that
+# make had written just before, and the slice's synthesis was redone.)
 def shift_forward(work):
     dates = {}
     for root, _, names in os.walk(work):
@@ -41,7 +43,7 @@ def shift_forward(work):
     if not dates:
         return
     now = time.time_ns()
-    step = 1_000_000
+    step = 1_000
     order = sorted(dates)
     for rank, date in enumerate(order):
         new = now - (len(order) - rank) * step
