@@ -61,6 +61,7 @@
       "+test=bank_pressure",
       "+test=pending_hold",
       "+test=core_reset",
+      "+test=reset_pending",
       "+test=bist_apb",
       "+test=bist_fault +ram_fault"
     ],

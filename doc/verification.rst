@@ -19,7 +19,7 @@ are left out of the latency figure.
 Runs
 ----
 
-Each run is a plusarg set of the bench. All ten take about seven seconds
+Each run is a plusarg set of the bench. All eleven take about seven seconds
 together in Verilator, and ``make bench-entries`` repeats them at 3 and 6
 collector entries.
 
@@ -58,6 +58,11 @@ collector entries.
        an APB access in reset ending with ``apb_pslverr``, transfers in the
        first cycle after release (two returns taken at the first two edges), a
        shortest reset
+   * - ``test=reset_pending``
+     - ``rst_n`` asserted while 32 rows, one in every block of 16, wait for
+       results from both ports and a pass waits on one of them, then every one
+       of those rows read and made a destination again from the first edge
+       after release, each pass delivered without waiting
    * - ``test=bist_apb``
      - the register map, unmapped addresses, BIST started with results owed
        and a pass waiting (draining, running, done), ``ALU_DROP``, a second
@@ -106,8 +111,11 @@ core reset while its request is already up, the BIST controller's default
 state, and the test bypass of the reset synchronizer, which the bench
 holds off.
 
-The mutant check catches 27 of 30 mutants over all modules and 16 of 20
-in control logic (CI run at commit 69fae74). These survive:
+The mutant check catches 27 of 30 mutants over all modules and 17 of 20
+in control logic (signoff run of bench, coverage, mutants and gate
+simulation on the tree that added ``test=reset_pending``, which catches
+the scoreboard's inverted gate reset; 16 of 20 before it, CI run at
+commit 69fae74). These survive:
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +128,8 @@ in control logic (CI run at commit 69fae74). These survive:
    * - ``vrf_apb_regs`` access fields loaded while the request is up
      - The APB master holds the fields stable until ``apb_pready``, so only a
        protocol violation would show it.
-   * - Reset terms of clock gate enables in ``vrf_slice``,
-       ``vrf_collect_ctl`` and ``vrf_scoreboard``
+   * - Reset terms of clock gate enables in ``vrf_slice`` and
+       ``vrf_collect_ctl``
      - The gates open in reset so that synchronously reset registers behind
        them see the reset. Where the registers behind a gate have no reset,
        the term only costs a clock edge.
@@ -130,8 +138,9 @@ in control logic (CI run at commit 69fae74). These survive:
        before the result is sampled. A fault seen only by the last reads
        would catch it.
 
-The slice's own sign-off configuration runs the same ten runs with the
-slice instances as its design. There, coverage of the slice's RTL is 100% of
+The slice's own sign-off configuration runs the same eleven runs with the
+slice instances as its design. There, with the ten runs before
+``test=reset_pending``, coverage of the slice's RTL is 100% of
 lines and branches, and 27 of 30 mutants and 15 of 20 control mutants are
 caught (signoff run on slice-route-2 at commit 9d416ee, again on
 slice-eco-1 at commit e56c759, on slice-eco-2 at commit e6308df, and on

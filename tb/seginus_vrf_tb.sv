@@ -1678,6 +1678,53 @@ module seginus_vrf_tb;
     read_back();
   endtask
 
+  // Core reset with a result owed in every block of 16 rows and a pass waiting on one of them.
+  // After it, each of those rows is read and written again at once, and no pass may wait for a
+  // result from before the reset.
+  task automatic run_reset_pending();
+    bit [8:0] rows [32];
+    bit [15:0] readers [32];
+    bit [15:0] producer;
+    bit [15:0] waiter;
+    longint asserted;
+    longint released;
+
+    init_all_rows();
+
+    // Results owed from both ports
+    for (int n = 0; n < 32; n++) begin
+      rows[n] = 9'(16 * n + pick(0, 15));
+      producer = push_op(1'b0, 3'b000, 1'b1, n % 2 == 1 ? PORT_MEM : PORT_ALU, 9'd0, 9'd0, 9'd0,
+                         wave32_name(rows[n]), cycle);
+      hold_by_tag[producer] = 1'b1;
+    end
+    waiter = push_op(1'b0, 3'b001, 1'b0, PORT_ALU, wave32_name(rows[0]), 9'd0, 9'd0, 9'd0, cycle);
+    wait_tag(delivery_of_tag, producer, 300);
+    wait_tag(take_of_tag, waiter, 100);
+    step(20);
+
+    // Reset
+    core_reset_assert();
+    asserted = cycle;
+    wait_until(asserted + reset_hold_cycles());
+    core_reset_release();
+    released = cycle;
+
+    // Every row read and written again, offered from the release
+    for (int n = 0; n < 32; n++) begin
+      readers[n] = push_op(1'b0, 3'b001, 1'b1, PORT_ALU, wave32_name(rows[n]), 9'd0, 9'd0,
+                           wave32_name(rows[n]), cycle);
+    end
+    foreach (readers[n]) begin
+      wait_tag(delivery_of_tag, readers[n], 100);
+    end
+    check(take_of_tag[readers[0]] == released + 2,
+          "first pass after the core reset not taken at the first edge after iss_ready rose");
+    check(!delivery_of_tag.exists(waiter), "pass waiting at the core reset was delivered");
+    wait_idle(1000);
+    read_back();
+  endtask
+
   // BIST with results owed and a pass waiting, then APB resets alone
   // BIST over macros that each hold one stuck cell (+ram_fault): every fail bit is set,
   // and a second run clears and sets them again
@@ -1984,6 +2031,7 @@ module seginus_vrf_tb;
       "bank_pressure": run_bank_pressure();
       "pending_hold": run_pending_hold();
       "core_reset": run_core_reset();
+      "reset_pending": run_reset_pending();
       "bist_apb": run_bist_apb();
       "bist_fault": run_bist_fault();
       default: abort_run($sformatf("unknown test %s", test_name));
