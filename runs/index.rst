@@ -348,3 +348,31 @@ area is the die. Records of each run are beside this file.
        pass
      - 549.5 x 222.5 um
      - ``top_route.rst``, ``top_signoff.rst``
+   * - top-eco-19 (trial)
+     - 5847f53
+     - ``seginus_vrf``
+     - a last timing ECO on top-route-18's routed database, taken out of
+       the flow again (7c9db4e)
+     - -30.5 before it, +3.2 after its repairs (its own timing), -42.8
+       after its detailed route (extracted and timed outside the flow)
+     - -245.3 ps before it, -266.4 ps after
+     - -0.60 before it, +1.29 after
+     - not read
+     - 9,274 router markers after the first pass, one at the end; the
+       routing ECO was not run on it
+     - 549.5 x 222.5 um
+     - ``top_route.rst``
+   * - slice-eco-5, top-final-18 (run 19)
+     - bd31438 (``make signoff`` from a clean clone, ``build/`` kept from
+       run 18)
+     - both
+     - every step of ``make signoff`` in one run: the slice's GDS merge,
+       views and whole sign-off (SIGNOFF PASS), the top's finish and whole
+       sign-off (SIGNOFF OPEN, 26 pass), the project's checks
+     - slice +12.3; top -30.0 at sign-off (SS)
+     - top -233.1 ps sign-off
+     - slice +2.76; top -0.60 sign-off
+     - 0
+     - sign-off's routing and DRC pass
+     - 549.5 x 222.5 um
+     - ``top_route.rst``, ``top_signoff.rst``

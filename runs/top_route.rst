@@ -708,3 +708,113 @@ second routing ECO 15 minutes, final 9 minutes.
   the slice alone as before (345.9 ps and 58.1 ps at SS).
 * Counts: 239,294 placed instances (+20.2% against the estimate); SLVT
   share 0%; slice fit passes.
+
+A last timing ECO on the routed top (trial, not in the flow)
+-----------------------------------------------------------
+
+Top-final-18's misses lie on wires that the timing ECO's fresh detailed
+route drew after its repair: its own timing read +20.2 ps, the flow's
+final report -34.4 ps. A further stage was tried on top-route-18's routed
+database (commit 5847f53, ``flow/seginus_vrf/final_eco.tcl``), run by make
+from the kept stages, in six sessions from 21:30 to 23:10:
+
+* It reads the extracted parasitics of the final wires first and the
+  constraints after them, as sign-off does: the port budgets then refer to
+  a register pin chosen on the parasitics, and its timing read -30.49 ps
+  setup (TNS -245.3 ps) and -0.60 ps hold, as sign-off's -30.0 ps. Read the
+  other way round, as the timing ECO does, the same database read
+  -12.9 ps.
+* Port registers (core-clock registers that a core input reaches or that
+  drive an output, with ``test_mode`` and ``scan_en`` held low): 2,526,
+  mean clock arrival 684.5 ps at SS with the derates, worst 66.6 ps from
+  it, as sign-off's 65.0 ps. The issue sequencer's two clock gates
+  (``u_seq_gate``, ``u_skid_gate``, 122 port registers each) arrive 60.3
+  and 51.3 ps before that mean; the write slots' 2,134 registers set it.
+  Three and two of the tree's balancing buffers (BUFx8, about 24 ps each at
+  SS) in front of those gates brought the worst port register to 45.0 ps,
+  but setup fell to -70.4 ps (TNS -2,121 ps) and hold to -17.2 ps on the
+  paths that those registers start. The balancing was taken out.
+* Without it: slew repair (56 slew misses, 12 buffers), setup repair (177
+  endpoints) and hold repair (3 buffers) took its own timing to +3.18 ps
+  setup (RSZ-0062: not to the 20 ps margin) and +3.93 ps hold, timing the
+  changed nets on the placement estimate. With the global router started
+  incrementally on this routed database, as the timing ECO does, the slew
+  repair stopped on a net whose rebuilt route reached 7 of its 8 pins
+  (RSZ-0074) and the setup repair on GRT-0703, so the changed nets (527)
+  took guides from a whole global route instead. The detailed router then
+  reported 9,274 violations after its first pass and one after the
+  eleventh: it routed far more than the changed nets (not traced).
+* Its database, extracted again with the platform's rules and timed on
+  the flow's constraints at both corners (a probe outside the flow, in the
+  same way for the database before it): setup -42.77 ps (TNS -266.4 ps) at
+  ``u_write_arb.g_slot[0].data[343]``, hold +1.29 ps; before it -30.49 ps
+  (TNS -245.3 ps) at ``g_slot[0].data[381]`` and -0.60 ps. The stage made
+  setup worse and was taken out of the flow (commit 7c9db4e); the routed
+  top stays top-route-18's.
+
+What it shows: the memory return's port paths from ``mem_wr_data`` to the
+write slots move by 10 to 20 ps with each detailed route of the top, and
+an ECO that routes afresh cannot hold them. The port skew sits in the
+issue sequencer's branches, whose registers also start paths with no slack
+to give, so its fix lies in the tree's balance of the port registers
+rather than in an ECO after routing.
+
+make signoff in one piece on kept stages (run 19)
+-------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit bd31438 from 23:24 to
+about 02:05, with ``build/`` linked to the folder that held run 18's
+results. Every stage of both levels found its inputs unchanged and kept
+its results. The slice's GDS merge and its views were written again (a
+new GDS differs from the kept one in its header dates), which made the
+top's finish stage run again on the same routed database. No step was run
+by hand.
+
+Two faults of the stage cache showed on the way, each redoing a synthesis
+that should have been kept, and each stopped and fixed before this run:
+
+* The kept results were moved forward in time by one offset, so a top
+  whose results were older than the slice's rewritten views looked out of
+  date to the flow's own date checks (the top's synthesis started again).
+  Commit 536a593 moves the kept results to the moments just before the
+  restore, in their own order.
+* A millisecond a file put that window three seconds back, behind the
+  macro view that make had rewritten just before (the slice's synthesis
+  and floorplan started again, and the run was stopped). Commit bd31438
+  takes a microsecond a file. Before run 19, the dates of the slice's
+  synthesis and first floorplan files that the stopped run had written
+  again were set back by hand to their place before the rest of the
+  floorplan; they came from the same inputs, and the stopped run had
+  written no later stage.
+
+Results, every figure as run 18's on the same databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - slice flow to GDS and views
+     - pass (slice-eco-5 kept)
+   * - top flow to GDS
+     - pass (top-final-18 kept, finish redone)
+   * - slice sign-off
+     - SIGNOFF PASS, 28 checks (setup +12.3 ps, hold +2.76 ps,
+       27.064 mW)
+   * - top sign-off
+     - SIGNOFF OPEN, 26 pass; slack (-30.0 ps SS, -0.6 ps FF hold),
+       electrical (13 slew pins at SS), clocks (port skew 65.0 ps SS,
+       54.6 ps TT) and LVS wells open, each on the pending list; record
+       passes on run 18's slack; LVS wells the same 2,280 n-wells
+   * - flat timing
+     - fail, 2 of 6 runs good (setup -12.9 ps at SS; hold -34.2 ps at SS
+       and -33.8 ps at FF on port paths)
+   * - clock domain
+     - fail at SS (703.3 and 143.1 ps) and TT (524.4 and 114.9 ps), FF
+       passes
+   * - SLVT share, counts, slice fit, scan shift of slice and top,
+       four-state check
+     - pass (0% SLVT; 239,294 placed instances; slice fit; all 18 top
+       chains and both slice chains shift; no unknown control output)
+   * - each check's bad input
+     - each fails, as it must (eight of eight)

@@ -7,20 +7,23 @@ port under a lane mask. It is built in ASAP7 for a 1.0 GHz core clock as
 eight hardened four-lane slices (`vrf_slice`, eight `fakeregfile_128x64`
 macros each, 64 in all) under a top level (`seginus_vrf`).
 
-![Top level, top-final-13](runs/images/seginus_vrf_final.png)
+![Top level, top-final-18](runs/images/seginus_vrf_final.png)
 
 The block is **not signed off**. The slice is: its whole `signoff` run
 says SIGNOFF PASS (28 checks) on slice-eco-5, rebuilt by `make signoff`
 from a clean checkout on a new machine with every figure as slice-eco-2's
 and slice-eco-3's. The top is routed to a GDS over the eight slice copies
-(top-final-18, the same `make signoff` run 18); its whole `signoff` run
-passes 25 checks, DRC, IR drop and routing among them, and leaves open
-slack (-30.0 ps setup at SS on 28 memory return endpoints, hold -0.6 ps on
-one), electrical rules (13 slew pins), the clocks' port skew (65.0 ps) and
-LVS's wells item (a `tool:` row) (`runs/top_route.rst`,
-`runs/top_signoff.rst`, `signoff/pending`). `make signoff` has not yet run
-end to end in one piece: in run 18 the top's second routing ECO stopped on
-a marker that it had no rule for, and was finished outside make with the fix.
+(top-final-18, `make signoff` run 18); its whole `signoff` run says
+SIGNOFF OPEN: 26 checks pass, DRC, IR drop and routing among them, and
+every miss is on the pending list: slack (-30.0 ps setup at SS on 28
+memory return endpoints, hold -0.6 ps on one), electrical rules (13 slew
+pins), the clocks' port skew (65.0 ps) and LVS's wells item (a `tool:`
+row) (`runs/top_route.rst`, `runs/top_signoff.rst`, `signoff/pending`).
+`make signoff` ran end to end in one piece in run 19, from a clean
+checkout with `build/` kept from run 18, whose stages it reused; from an
+empty `build/` it has not yet run in one piece, since run 18's top
+stopped once in its last routing ECO and was finished outside make with
+the fix (025aedf), which has not run from an empty build since.
 
 ## Targets
 
@@ -35,9 +38,9 @@ top are estimates.
 | wave64 rate, power-virus run | at least 500 per kcycle | 500 | signoff bench `test=virus_workload` in CI, e56c759 |
 | operand latency, no conflict or pending row | at most 8 cycles | 7 | signoff bench, every run, in CI, e56c759 |
 | line and branch coverage, top | at least 90% | 98.8% and 97.6% | signoff coverage in CI, 69fae74 |
-| mutants caught, top, all and control | 85% and 70% | 27 of 30, 16 of 20 | signoff mutants in CI, 69fae74 |
+| mutants caught, top, all and control | 85% and 70% | 27 of 30, 17 of 20 (16 of 20 before `test=reset_pending`) | signoff bench, coverage, mutants and gatesim run on the commit that adds `test=reset_pending`; 69fae74 before |
 | slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every figure as slice-eco-2's (27 checks and the record, which slice-eco-2 wrote) | slice-eco-3, 95f5068, rebuilt on this machine; slice-eco-2, e6308df (`runs/signoff.csv`) |
-| `make signoff` from a clean checkout | every level to GDS and signed off | run 18 on a new machine: slice SIGNOFF PASS (slice-eco-5, same figures); the top's second routing ECO stopped on an M5 marker (FLW-0774) and was finished outside make with its fix, then 15 of the 17 remaining steps passed (flat timing and clock domain failed on their figures; top sign-off SIGNOFF FAIL) | run 18, df973b8 with 025aedf for the top's last routing ECO (run 17, 5d38a1e: top stopped in its timing ECO) |
+| `make signoff` from a clean checkout | every level to GDS and signed off | run 19, with `build/` kept from run 18: every step ran in one piece; the slice's GDS merge and views and the top's finish were redone, every other stage kept; 18 of 20 steps pass (flat timing and clock domain fail on their figures); slice SIGNOFF PASS, top SIGNOFF OPEN (26 pass). Run 18, from an empty `build/` on a new machine: the top's second routing ECO stopped on an M5 marker (FLW-0774) and was finished outside make with its fix | run 19, bd31438; run 18, df973b8 with 025aedf for the top's last routing ECO |
 | slice setup and hold | met | +12.3 ps setup (SS), +2.76 ps hold (FF) | slice-eco-2, e6308df |
 | slice clock slew and port skew (sign-off) | 60 ps and 50 ps | 29.0 ps worst slew, 16.0 ps port skew, 308 ps mean latency at SS | slice-eco-2, e6308df |
 | slice IR drop at power-virus power | 0.8% (the slice's share) | 0.27% (1.87 mV on VDD, 1.88 mV on VSS) | slice-eco-2, e6308df |
@@ -70,8 +73,8 @@ top are estimates.
 | clock insertion and skew, whole domain, gated branches balanced | 600 ps and 100 ps | 676.1 ps and 129.6 ps at SS fail; 494.5 and 88.4 at TT and 401.1 and 75.6 at FF pass | `make clock-domain` on top-final-16 |
 | top setup and hold (sign-off), make signoff | met | -30.0 ps setup at SS (28 endpoints, 0.233 ns in all, memory return registers); hold -0.6 ps at FF on one top register; TT met | top-final-18, run 18 (whole run; `runs/signoff.csv`) |
 | top slew and clocks (sign-off), make signoff | 320 ps; 60 ps and 50 ps | 13 pins over at SS (worst 0.336 ns), 4 at TT, 2 at FF; clock pin slew 40.9 ps at TT passes; port skew 65.0 ps at SS and 54.6 ps at TT fail | top-final-18, run 18 |
-| top IR drop, power, DRC, routing (sign-off), make signoff | 1.6%; clean | IR 1.10% (7.71 mV, VDD), 0.75% on VSS; 247.95 mW; DRC clean in 253 of 1,265 windows; routing passes | top-final-18, run 18 |
-| top sign-off, make signoff | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, electrical, clocks and LVS wells (`tool:`) open; record failed on top-final-13's recorded setup, since renewed | top-final-18, run 18, the last whole run |
+| top IR drop, power, DRC, routing (sign-off), make signoff | 1.6%; clean | IR 1.10% (7.71 mV, VDD), 0.75% on VSS (maps in `runs/images`); 247.95 mW; DRC clean in 253 of 1,265 windows; routing passes | top-final-18, runs 18 and 19 |
+| top sign-off, make signoff | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, record among them; slack, electrical, clocks and LVS wells (`tool:`) open, each on the pending list, every figure as run 18's | top-final-18, run 19, bd31438 (whole run); run 18 said SIGNOFF FAIL (25 pass) before `runs/signoff.csv` took its slack |
 | flat timing across the hierarchy, make signoff | met | fails: setup -12.9 ps at SS; hold -34.2 ps at SS and -33.8 ps at FF on port paths (see `signoff/pending` for the check's port reference); shift passes | `make flat-timing` on top-final-18 and slice-eco-5 |
 | clock insertion and skew, whole domain, make signoff | 600 ps and 100 ps | 703.3 and 143.1 ps at SS, 524.4 and 114.9 ps at TT fail; 421.4 and 98.1 ps at FF pass | `make clock-domain` on top-final-18 |
 | block placed instances, SLVT share, make signoff | about 199,000; at most 25% | 239,294 (+20.2%); 0% SLVT | `make counts`, `make slvt-share`, top-final-18 |
@@ -101,10 +104,12 @@ benches, gate simulation, equivalence and mutants passing); the project's
 SLVT share, count and slice fit checks, the scan shift simulation of the
 final netlists of both levels (all 18 chains), and the four-state reset
 check, each seen to fail on a bad input; the IR maps of both levels from
-the power-virus run (`runs/images`; the top's from top-final-13).
+the power-virus run (`runs/images`; the top's from top-final-18, run 19);
+`make signoff` in one piece from a clean checkout with a kept `build/`
+(run 19).
 
 Open, each listed in `signoff/pending` with its figure, from top-final-18
-(`make signoff`, run 18, the last whole sign-off run): setup of the routed
+(`make signoff`, runs 18 and 19; run 19 is the last whole sign-off run): setup of the routed
 top, -30.0 ps at SS on 28 memory return endpoints (0.233 ns in all), and
 hold, -0.6 ps at FF on one top register pair; slew on 13 pins at SS
 (worst 0.336 ns) at the ends of the memory return's long nets; the clocks'
@@ -116,13 +121,14 @@ and skew (703.3 ps and 143.1 ps at SS, 524.4 and 114.9 ps at TT, against
 600 and 100 ps; FF passes), and the slice's insertion against its plan
 share (346 ps against 250 ps); the top's wells item, where `signoff`
 itself reports n-wells inside the hardened slices that it does not check
-(a `tool:` row, tried again on top-final-18 with the same result; the
-slice's own run passes wells and LVS and stands in); `make signoff`,
-whose run 18 needed its top's last routing ECO finished outside make with the
-fix it called for (025aedf), so it has not run end to end in one piece.
+(a `tool:` row, tried again on top-final-18 in runs 18 and 19 with the
+same result; the slice's own run passes wells and LVS and stands in);
+`make signoff` from an empty `build/`, whose run 18 needed its top's last
+routing ECO finished outside make with the fix it called for (025aedf);
+run 19 then ran in one piece on the kept stages.
 The block's instance count is 20.2% above the specification's estimate of
-about 199,000 (an estimate, not a limit). The IR maps in `runs/images`
-are still top-final-13's; the layout picture is top-final-18's.
+about 199,000 (an estimate, not a limit). The IR maps and the layout
+picture in `runs/images` are top-final-18's.
 
 Earlier tops: top-final-13 (whole run: setup -59.1 ps on 110 endpoints,
 16 slew pins, port skew 67.5 ps) and top-final-16 (sign-off items only:
@@ -166,7 +172,16 @@ splits it in a session of its own (not traced; the timing ECO repairs it);
 late gated branches (the scoreboard groups, up to 59 ps after the mean) are
 not pulled in; the top's ECO script repeats the slice's procedures for
 legalizing new cells and choosing the nets to route again, which stay in
-two places until the slice's route stage is next rebuilt.
+two places until the slice's route stage is next rebuilt; a last timing
+ECO on the routed top (trial, taken out again) repaired to +3.2 ps on its
+own estimate and read -42.8 ps after its detailed route, against -30.5 ps
+before it, since that route redrew far more than the 527 changed nets
+(not traced), and balancing the issue sequencer's gates for port skew
+cost 40 ps of setup on the paths those registers start
+(`runs/top_route.rst`); the stage cache moved one level's kept results
+forward past the other level's views, and a fresh clone's restore window
+reached back past a view that make had just written, each redoing a
+synthesis until fixed (536a593, bd31438).
 
 ## Using the repository
 
