@@ -42,13 +42,24 @@ slice_signoff_result() {
 # The top runs at its own pinned thread counts (flow/seginus_vrf.mk)
 step top_flow make --no-print-directory final-top
 step slice_signoff slice_signoff_result
-step top_signoff signoff run signoff/seginus_vrf.toml -j "$cores"
+
+# The top's sign-off runs beside the project's checks, which read only the flow's
+# final databases, on the cores that the checks (four threads each) leave
+signoff run signoff/seginus_vrf.toml -j "$cores" > "$logs/top_signoff_run.log" 2>&1 &
+top_signoff=$!
+top_signoff_result() {
+  wait "$top_signoff"
+  local rc=$?
+  cat "$logs/top_signoff_run.log"
+  return "$rc"
+}
 
 # The project's own checks, and each seen to fail on its bad input
 for check in flat-timing clock-domain slvt-share counts slice-fit scan-slice scan-top xcheck; do
   step "$check" make --no-print-directory "$check"
   step "$check-bad" make --no-print-directory "$check-bad"
 done
+step top_signoff top_signoff_result
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
