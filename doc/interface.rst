@@ -476,6 +476,13 @@ collectors are empty, and every row's content is undefined. ``DONE`` and
 the fail bits are cleared when the next run starts. ALU writes that arrive
 during a run are dropped and set ``ALU_DROP``.
 
+The March C- reads or writes every row ten times at one command a cycle,
+so the test takes 1,280 cycles of commands, with a few more before them to
+clear the fail bits and after them to collect the last read's result. A
+run that finds nothing pending and nothing in flight always takes the same
+time. ``iss_ready`` is low for 1,298 cycles, and ``mem_wr_ready`` for the
+last 1,296 of them.
+
 Test modes
 ----------
 

@@ -70,7 +70,10 @@ collector entries.
        a BIST start, accesses in the first cycle after each release
    * - ``test=bist_fault +ram_fault``
      - BIST over macros whose models each hold one cell stuck at 0: every fail
-       bit and ``FAIL`` set, and cleared and set again by a second run
+       bit and ``FAIL`` set, and cleared and set again by a second run. Both
+       runs start on an idle block, and each must hold ``iss_ready`` and
+       ``mem_wr_ready`` low for the number of cycles that the interface
+       document gives.
 
 The power-virus run prints the window of its measured operations
 (``virus_from_ns``, ``virus_to_ns``), which the power analysis can use.

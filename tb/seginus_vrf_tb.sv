@@ -136,6 +136,10 @@ module seginus_vrf_tb;
   localparam logic [31:0] STATUS_DONE = 32'h4;
   localparam logic [31:0] STATUS_FAIL = 32'h8;
 
+  // Ready ports low in a BIST run over an idle block
+  localparam int BIST_ISS_LOW_CYCLES = 1298;
+  localparam int BIST_MEM_LOW_CYCLES = 1296;
+
   // Traffic generators
   localparam int GEN_OFF = 0;
   localparam int GEN_RATE32 = 1;
@@ -1139,6 +1143,29 @@ module seginus_vrf_tb;
     end
   endtask
 
+  // Cycles of iss_ready low from a BIST start, and of mem_wr_ready low among them
+  task automatic bist_ready_gaps(output int iss_low, output int mem_low);
+    longint start;
+    iss_low = 0;
+    mem_low = 0;
+    start = cycle;
+    while (s_iss_ready) begin
+      step(1);
+      if (cycle - start > 400) begin
+        abort_run("iss_ready did not fall after a BIST start");
+      end
+    end
+    while (!s_iss_ready) begin
+      iss_low++;
+      if (!s_mem_ready) mem_low++;
+      step(1);
+      if (cycle - start > 4000) begin
+        abort_run("iss_ready still low 4000 cycles after a BIST start");
+      end
+    end
+    check(s_mem_ready, "mem_wr_ready still low when iss_ready rose at the end of a BIST run");
+  endtask
+
   //--------------------------------------------------------------------------
   // Resets
   //--------------------------------------------------------------------------
@@ -1727,17 +1754,30 @@ module seginus_vrf_tb;
 
   // BIST with results owed and a pass waiting, then APB resets alone
   // BIST over macros that each hold one stuck cell (+ram_fault): every fail bit is set,
-  // and a second run clears and sets them again
+  // and a second run clears and sets them again. Both runs start on an idle block, so
+  // the ready ports show their length to the cycle.
   task automatic run_bist_fault();
     logic [31:0] status;
     logic [31:0] value;
+    int iss_low;
+    int mem_low;
 
     if (!$test$plusargs("ram_fault")) begin
       abort_run("bist_fault needs +ram_fault");
     end
     mem_check_hold = 1'b1;
     for (int round = 0; round < 2; round++) begin
-      apb_expect(1'b1, ADDR_BIST_CTRL, 32'h1, 1'b0, 0);
+      fork
+        apb_expect(1'b1, ADDR_BIST_CTRL, 32'h1, 1'b0, 0);
+        bist_ready_gaps(iss_low, mem_low);
+      join
+      $display("NOTE BIST run %0d: iss_ready low %0d cycles, mem_wr_ready low %0d cycles", round, iss_low, mem_low);
+      check(iss_low == BIST_ISS_LOW_CYCLES,
+            $sformatf("iss_ready low for %0d cycles in a BIST run over an idle block, expected %0d", iss_low,
+                      BIST_ISS_LOW_CYCLES));
+      check(mem_low == BIST_MEM_LOW_CYCLES,
+            $sformatf("mem_wr_ready low for %0d cycles in a BIST run over an idle block, expected %0d", mem_low,
+                      BIST_MEM_LOW_CYCLES));
       wait_status(STATUS_DONE, STATUS_DONE, 4000, status);
       check(status == (STATUS_DONE | STATUS_FAIL), $sformatf("BIST status %h after a run over faulty macros", status));
       apb_read_value(ADDR_BIST_FAIL0, value);
