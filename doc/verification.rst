@@ -108,17 +108,21 @@ Coverage and mutants
 --------------------
 
 Line coverage is 98.8% and branch coverage 97.6%, measured by signoff in
-the CI run at commit 69fae74. The lines
+the CI run at commit 69fae74 and the same in the signoff run of bench,
+coverage and mutants on commit aaa37fc. The lines
 not reached are the APB state machine's branch for an access that meets a
 core reset while its request is already up, the BIST controller's default
 state, and the test bypass of the reset synchronizer, which the bench
 holds off.
 
-The mutant check catches 27 of 30 mutants over all modules and 17 of 20
-in control logic (signoff run of bench, coverage, mutants and gate
-simulation on the tree that added ``test=reset_pending``, which catches
-the scoreboard's inverted gate reset; 16 of 20 before it, CI run at
-commit 69fae74). These survive:
+The mutant check catches 27 of 30 mutants over all modules and 18 of 20
+in control logic (signoff run of bench, coverage and mutants on commit
+aaa37fc). The control figure was 17 of 20 before ``test=bist_fault``
+checked the length of a BIST run, and 16 of 20 before
+``test=reset_pending`` caught the scoreboard's inverted gate reset (CI run
+at commit 69fae74). The length check catches the BIST controller's result
+wait counted with bit 3 inverted, which holds both ready ports low 8 cycles
+too long (1,306 and 1,304 cycles against 1,298 and 1,296). These survive:
 
 .. list-table::
    :header-rows: 1
@@ -136,10 +140,6 @@ commit 69fae74). These survive:
      - The gates open in reset so that synchronously reset registers behind
        them see the reset. Where the registers behind a gate have no reset,
        the term only costs a clock edge.
-   * - ``vrf_bist_ctl`` wait count before the result
-     - The planted stuck-at-0 cell fails on an early read of the March, long
-       before the result is sampled. A fault seen only by the last reads
-       would catch it.
 
 The slice's own sign-off configuration runs the same eleven runs with the
 slice instances as its design. There, with the ten runs before
@@ -154,7 +154,10 @@ ALU-over-memory precedence of one collector lane when both capture in one
 cycle, and reset terms: the reset value of a BIST fail bit and of a bypass
 bit, and the reset terms of load and clock-gate enables, where the registers
 behind them are reset anyway or hold values that nothing reads before they
-are written.
+are written. With the BIST length check in ``test=bist_fault``, all eleven
+runs pass in the slice's bench check (signoff run of bench alone on commit
+aaa37fc). That change adds a check and keeps the stimulus, so the slice's
+coverage and mutants were not run again.
 
 Scan shift
 ----------
@@ -315,5 +318,9 @@ Weaknesses
   the order of held returns) is seen only through its effect at the ports.
 - Lanes left undefined by a reset with writes in flight, or by a BIST run,
   are not compared afterwards.
+- The length of a BIST run is checked only for a run that starts on an
+  idle block. The planted stuck-at-0 cell is first seen by the second
+  element of the March, so no run shows that a fault seen only by the last
+  reads reaches the fail bits.
 - Each run uses one seed, and the random runs give about 170 passes that
   count for the latency figure, because conflicts and dependencies dominate.
