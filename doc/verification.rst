@@ -122,7 +122,10 @@ checked the length of a BIST run, and 16 of 20 before
 ``test=reset_pending`` caught the scoreboard's inverted gate reset (CI run
 at commit 69fae74). The length check catches the BIST controller's result
 wait counted with bit 3 inverted, which holds both ready ports low 8 cycles
-too long (1,306 and 1,304 cycles against 1,298 and 1,296). These survive:
+too long (1,306 and 1,304 cycles against 1,298 and 1,296). The gate
+simulation of all eleven runs on top-final-18's netlists passes with the
+check (signoff run of bench and gate simulation at commit b643ec9, 22 of
+22 items). These survive:
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +270,18 @@ taps and fillers, bind each ``gen_slice[k].u_slice`` to the slice's final
 netlist and read the slice's SPEF once for each copy with ``read_spef
 -path``. The macros are timed by the run-time Liberty copy, and the cells by
 the kit's NLDM Liberty of every Vt at the corner in question. Clocks are
-propagated. The constraints are read before the parasitics, because
-OpenSTA times a ``set_load`` that follows ``read_spef`` wrongly, so
-``at_mean_arrival`` picks its reference register from latencies without
-wire parasitics. The timing itself uses the full parasitics. As in the
+propagated. The constraints are read after the parasitics, as sign-off
+reads them, so ``at_mean_arrival`` picks its reference register from the
+extracted clock wires. Read before them, as before commit b6daf16,
+it chose a register 22 ps early at SS, and port hold
+read about 20 ps worse (top-final-18: -34.2 ps against -13.6 ps at SS).
+The output ports' loads time the same in both orders. Note that the flat
+session's mean covers every register of the block, the slices' own
+included (637.5 ps at SS on top-final-18), while the top's sign-off sees
+the slices through their views and refers its ports to the top's own
+registers (685.5 ps). Port paths into the late registers of the far slices
+therefore read hold in the flat check that the top's sign-off does not
+see (-22.9 ps at FF into ``gen_slice[7]``). As in the
 slice's own constraints, the macros take a 10% derate because the kit gives
 them a typical view only, and their paths are estimates.
 
