@@ -38,7 +38,7 @@ top are estimates.
 | wave64 rate, power-virus run | at least 500 per kcycle | 500 | signoff bench `test=virus_workload` in CI, e56c759 |
 | operand latency, no conflict or pending row | at most 8 cycles | 7 | signoff bench, every run, in CI, e56c759 |
 | line and branch coverage, top | at least 90% | 98.8% and 97.6% | signoff coverage in CI, 69fae74 |
-| mutants caught, top, all and control | 85% and 70% | 27 of 30, 17 of 20 (16 of 20 before `test=reset_pending`) | signoff bench, coverage, mutants and gatesim run on the commit that adds `test=reset_pending`; 69fae74 before |
+| mutants caught, top, all and control | 85% and 70% | 27 of 30, 18 of 20 (17 of 20 before the BIST length check, 16 of 20 before `test=reset_pending`) | signoff bench, coverage and mutants on aaa37fc; gate simulation of the same bench on top-final-18 at b643ec9 |
 | slice sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, every figure as slice-eco-2's (27 checks and the record, which slice-eco-2 wrote) | slice-eco-3, 95f5068, rebuilt on this machine; slice-eco-2, e6308df (`runs/signoff.csv`) |
 | `make signoff` from a clean checkout | every level to GDS and signed off | run 19, with `build/` kept from run 18: every step ran in one piece; the slice's GDS merge and views and the top's finish were redone, every other stage kept; 18 of 20 steps pass (flat timing and clock domain fail on their figures); slice SIGNOFF PASS, top SIGNOFF OPEN (26 pass). Run 18, from an empty `build/` on a new machine: the top's second routing ECO stopped on an M5 marker (FLW-0774) and was finished outside make with its fix | run 19, bd31438; run 18, df973b8 with 025aedf for the top's last routing ECO |
 | slice setup and hold | met | +12.3 ps setup (SS), +2.76 ps hold (FF) | slice-eco-2, e6308df |
@@ -75,7 +75,7 @@ top are estimates.
 | top slew and clocks (sign-off), make signoff | 320 ps; 60 ps and 50 ps | 13 pins over at SS (worst 0.336 ns), 4 at TT, 2 at FF; clock pin slew 40.9 ps at TT passes; port skew 65.0 ps at SS and 54.6 ps at TT fail | top-final-18, run 18 |
 | top IR drop, power, DRC, routing (sign-off), make signoff | 1.6%; clean | IR 1.10% (7.71 mV, VDD), 0.75% on VSS (maps in `runs/images`); 247.95 mW; DRC clean in 253 of 1,265 windows; routing passes | top-final-18, runs 18 and 19 |
 | top sign-off, make signoff | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, record among them; slack, electrical, clocks and LVS wells (`tool:`) open, each on the pending list, every figure as run 18's | top-final-18, run 19, bd31438 (whole run); run 18 said SIGNOFF FAIL (25 pass) before `runs/signoff.csv` took its slack |
-| flat timing across the hierarchy, make signoff | met | fails: setup -12.9 ps at SS; hold -34.2 ps at SS and -33.8 ps at FF on port paths (see `signoff/pending` for the check's port reference); shift passes | `make flat-timing` on top-final-18 and slice-eco-5 |
+| flat timing across the hierarchy, make signoff | met | fails: setup -12.9 ps at SS; hold -13.6 ps at SS and -22.9 ps at FF on port paths, with the constraints read after the parasitics (-34.2 and -33.8 ps before b6daf16); shift passes | `make flat-timing` on top-final-18 and slice-eco-5, b6daf16 |
 | clock insertion and skew, whole domain, make signoff | 600 ps and 100 ps | 703.3 and 143.1 ps at SS, 524.4 and 114.9 ps at TT fail; 421.4 and 98.1 ps at FF pass | `make clock-domain` on top-final-18 |
 | block placed instances, SLVT share, make signoff | about 199,000; at most 25% | 239,294 (+20.2%); 0% SLVT | `make counts`, `make slvt-share`, top-final-18 |
 
@@ -115,8 +115,9 @@ hold, -0.6 ps at FF on one top register pair; slew on 13 pins at SS
 (worst 0.336 ns) at the ends of the memory return's long nets; the clocks'
 port skew (65.0 ps at SS and 54.6 ps at TT against 50 ps; top-final-16
 passed it with the same flow); flat timing across the hierarchy (-12.9 ps
-setup at SS, about -34 ps hold on port paths at SS and FF, where the
-check's own port reference is suspect); the whole clock domain's insertion
+setup at SS, hold -13.6 ps at SS and -22.9 ps at FF on port paths into
+the slices, whose flat port reference differs from the top's sign-off);
+the whole clock domain's insertion
 and skew (703.3 ps and 143.1 ps at SS, 524.4 and 114.9 ps at TT, against
 600 and 100 ps; FF passes), and the slice's insertion against its plan
 share (346 ps against 250 ps); the top's wells item, where `signoff`
@@ -140,10 +141,15 @@ now allowed to end that route with congestion, did not meet.
 Weaknesses found on the way: the slice's timing views give the clock port
 no transition, so the top reads hold into the slices 6 to 8 ps better than
 the slices see it with 40 to 60 ps of clock slew at their pins (a probe on
-slice-eco-5, `runs/top_route.rst`); the flat timing check reads the
-constraints before the parasitics, and its port reference (539.2 ps at SS)
-lies about 120 ps before the top registers' mean arrival, so its port path
-figures are probably off by that much (not traced); incremental detailed routing on the routed
+slice-eco-5, `runs/top_route.rst`); the flat timing check read the
+constraints before the parasitics until b6daf16, which chose its port
+reference register on unloaded clock wires, 22 ps early at SS, and read
+port hold about 20 ps worse; its port reference is still the mean of
+every register of the flat block, the slices' own included (637.5 ps at
+SS on top-final-18), not the top's own registers (685.5 ps) that the top's
+sign-off refers its ports to, so port paths into the far slices' late
+registers read hold misses that the top's sign-off does not see
+(`doc/verification.rst`); incremental detailed routing on the routed
 top stops on scan enable pins without an access point on nets that the ECO
 did not touch (two on top-eco-16), each costing a session of about four
 minutes; the slice's ECO still routes such a net again in the same session,
