@@ -376,3 +376,16 @@ area is the die. Records of each run are beside this file.
      - sign-off's routing and DRC pass
      - 549.5 x 222.5 um
      - ``top_route.rst``, ``top_signoff.rst``
+   * - slice-eco-5, top-final-20 (run 20)
+     - 80dce38, b6daf16 for the checks (``make signoff`` from an empty
+       ``build/``)
+     - both
+     - every step in one run from an empty build: slice SIGNOFF PASS, top
+       SIGNOFF FAIL (25 pass, record fails), the project's checks
+     - slice +12.3; top -58.4 at sign-off (SS)
+     - top -2,268 sign-off
+     - slice +2.76; top +4.6 sign-off
+     - 0
+     - sign-off's routing and DRC pass
+     - 549.5 x 222.5 um
+     - ``top_route.rst``

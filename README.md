@@ -10,20 +10,20 @@ macros each, 64 in all) under a top level (`seginus_vrf`).
 ![Top level, top-final-18](runs/images/seginus_vrf_final.png)
 
 The block is **not signed off**. The slice is: its whole `signoff` run
-says SIGNOFF PASS (28 checks) on slice-eco-5, rebuilt by `make signoff`
-from a clean checkout on a new machine with every figure as slice-eco-2's
-and slice-eco-3's. The top is routed to a GDS over the eight slice copies
-(top-final-18, `make signoff` run 18); its whole `signoff` run says
-SIGNOFF OPEN: 26 checks pass, DRC, IR drop and routing among them, and
-every miss is on the pending list: slack (-30.0 ps setup at SS on 28
-memory return endpoints, hold -0.6 ps on one), electrical rules (13 slew
-pins), the clocks' port skew (65.0 ps) and LVS's wells item (a `tool:`
-row) (`runs/top_route.rst`, `runs/top_signoff.rst`, `signoff/pending`).
-`make signoff` ran end to end in one piece in run 19, from a clean
-checkout with `build/` kept from run 18, whose stages it reused; from an
-empty `build/` it has not yet run in one piece, since run 18's top
-stopped once in its last routing ECO and was finished outside make with
-the fix (025aedf), which has not run from an empty build since.
+says SIGNOFF PASS (28 checks) on slice-eco-5, which `make signoff` rebuilt
+byte for byte from an empty `build/` in run 20. The top is routed to a GDS
+over the eight slice copies (top-final-20, `make signoff` run 20 from an
+empty `build/`, every step in one piece); its whole `signoff` run says
+SIGNOFF FAIL: 25 checks pass, DRC, IR drop (1.36%), routing, gate
+simulation and mutants among them. Open: setup -58.4 ps at SS on 111
+endpoints (the issue sequencer's late registers into early scoreboard
+clock gates), 11 slew pins at SS, one clock pin's slew at TT (88.5 ps),
+LVS's wells item (a `tool:` row), and the record check, which fails
+because setup moved from run 18's recorded -30.0 ps by more than 20 ps
+(`runs/signoff.csv` is not renewed). Hold and port skew now pass. The top
+does not repeat run 18 from the same sources: its global placement
+differs from the first iteration (`runs/top_route.rst`, `signoff/pending`).
+The layout picture and IR maps are top-final-20's.
 
 ## Targets
 
@@ -78,6 +78,9 @@ top are estimates.
 | flat timing across the hierarchy, make signoff | met | fails: setup -12.9 ps at SS; hold -13.6 ps at SS and -22.9 ps at FF on port paths, with the constraints read after the parasitics (-34.2 and -33.8 ps before b6daf16); shift passes | `make flat-timing` on top-final-18 and slice-eco-5, b6daf16 |
 | clock insertion and skew, whole domain, make signoff | 600 ps and 100 ps | 703.3 and 143.1 ps at SS, 524.4 and 114.9 ps at TT fail; 421.4 and 98.1 ps at FF pass | `make clock-domain` on top-final-18 |
 | block placed instances, SLVT share, make signoff | about 199,000; at most 25% | 239,294 (+20.2%); 0% SLVT | `make counts`, `make slvt-share`, top-final-18 |
+| top sign-off, make signoff from an empty build | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; setup -58.4 ps at SS (111 endpoints, 2.268 ns), hold +4.6 ps, 11 slew pins at SS (0.343 ns), clock pin slew 88.5 ps at TT on one pin, port skew passes, IR 1.36% VDD / 0.78% VSS, 247.05 mW, DRC clean in the sampled windows, LVS wells (`tool:`), record fails | top-final-20, run 20, 80dce38 |
+| flat timing and clock domain, make signoff from an empty build | met; 600 ps and 100 ps | flat: setup -58.4 ps at SS, hold -4.0 ps at FF (2 of 6 good); clock domain 672.2 and 127.3 ps at SS fail, TT and FF pass | run 20, checks at b6daf16 |
+| block placed instances, SLVT, slice fit, make signoff from an empty build | about 199,000; 25%; 12 um | 237,347 (+19.3%); 0%; 10.80 um | run 20 |
 
 ## Status
 
@@ -124,9 +127,8 @@ share (346 ps against 250 ps); the top's wells item, where `signoff`
 itself reports n-wells inside the hardened slices that it does not check
 (a `tool:` row, tried again on top-final-18 in runs 18 and 19 with the
 same result; the slice's own run passes wells and LVS and stands in);
-`make signoff` from an empty `build/`, whose run 18 needed its top's last
-routing ECO finished outside make with the fix it called for (025aedf);
-run 19 then ran in one piece on the kept stages.
+`make signoff` ran in one piece from an empty `build/` in run 20
+(80dce38), with the top's new figures above.
 The block's instance count is 20.2% above the specification's estimate of
 about 199,000 (an estimate, not a limit). The IR maps and the layout
 picture in `runs/images` are top-final-18's.
