@@ -9,7 +9,8 @@ TOP_SCAN_CHAINS ?= $(TOP_RESULTS)/scan_chains_top.txt
 TOP_SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
 TOP_SCAN_SLICE_CHAINS ?= $(SLICE_RESULTS)/scan_chains.txt
 TOP_SCAN_BROKEN_CHAIN ?= 17
-TOP_SCAN_LIBS := $(foreach vt,RVT LVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+# The finished top has SLVT cells from its last timing ECO
+TOP_SCAN_LIBS := $(foreach vt,RVT LVT SLVT,$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 TOP_SCAN_SOURCES := tb/seginus_vrf_scan_tb.sv sim/ICGx1_ASAP7_75t_R.sv sim/fakeregfile_128x64.sv
 
 # Cell models from the kit's Liberty. Liberty gives the clock gate no function, so its

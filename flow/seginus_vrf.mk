@@ -131,9 +131,46 @@ route-top: grt-top
 	test -f $(TOP_TIMING_DONE)
 	$(call top_cache,save,route,$(TOP_ROUTE_INPUTS))
 
-final-top: route-top
+# Threshold-voltage swap on the routed database (vt_eco.tcl): the cells of paths short of
+# the setup margin, and the drivers of nets over the slew limit, take their SLVT twins,
+# which have the same footprint and pins, so no wire changes. The stage reads the route
+# stage's database, kept as 5_7_route.odb, extracts it, and writes 5_route.odb; its
+# marker file says that it is done for the current route. The finished top then takes
+# the SLVT library too.
+TOP_VT_DONE = $(TOP_RESULTS)/5_route_vt.done
+TOP_VT_INPUTS := $(TOP_DIR)/vt_eco.tcl flow/common/eco_extract.tcl
+# Setup margin in ps: sign-off's own extraction read 1.6 ps better than the flow's on
+# top-final-20
+TOP_VT_SETUP_MARGIN ?= 15
+# A cell is swapped only with this much hold slack, in ps, on every pin
+TOP_VT_HOLD_GUARD ?= 25
+TOP_FINAL_VT = LVT RVT SLVT
+
+.PHONY: vt-top
+vt-top: route-top
+	$(call top_cache,restore,vt,$(TOP_VT_INPUTS)) || rm -f $(TOP_VT_DONE)
+	if [ ! -f $(TOP_VT_DONE) ] || [ $(TOP_TIMING_DONE) -nt $(TOP_VT_DONE) ]; then \
+	  if [ ! -f $(TOP_RESULTS)/5_7_route.odb ] || [ $(TOP_TIMING_DONE) -nt $(TOP_RESULTS)/5_7_route.odb ]; then \
+	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_7_route.odb; \
+	  fi && \
+	  cp $(TOP_RESULTS)/5_7_route.odb $(TOP_RESULTS)/5_route.odb && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_8_vt.spef \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_vt_extract && \
+	  grep -q "FLW-0790" $(TOP_LOGS)/5_8_vt_extract.log && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
+	    ECO_INPUT_ODB=5_7_route.odb ECO_SPEF=$(TOP_RESULTS)/5_8_vt.spef \
+	    ECO_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(TOP_VT_HOLD_GUARD) \
+	    ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/vt_eco.tcl RUN_LOG_NAME_STEM=5_9_vt_eco && \
+	  grep -q "FLW-0822" $(TOP_LOGS)/5_9_vt_eco.log && \
+	  touch $(TOP_VT_DONE); \
+	fi
+	test -f $(TOP_VT_DONE)
+	$(call top_cache,save,vt,$(TOP_VT_INPUTS))
+
+final-top: vt-top
 	$(call top_cache,restore,final,$(TOP_FINAL_INPUTS)) || $(TOP_ORFS) clean_finish
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' finish
 	$(call top_cache,save,final,$(TOP_FINAL_INPUTS))
 
 # CI does not place the top, so the early check reads its netlist unless told otherwise.
