@@ -15,7 +15,7 @@ TOP_SCAN_SOURCES := tb/seginus_vrf_scan_tb.sv sim/ICGx1_ASAP7_75t_R.sv sim/faker
 
 # Cell models from the kit's Liberty. Liberty gives the clock gate no function, so its
 # model comes from sim/, as does the macro's.
-$(TOP_SCAN)/cells.v: $(TOP_SCAN_LIBS)
+$(TOP_SCAN)/cells.v: $(TOP_SCAN_LIBS) flow/scan_top.mk
 	mkdir -p $(TOP_SCAN)
 	yosys -q -p "$(foreach lib,$(TOP_SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) \
 	  write_verilog -noattr $@"

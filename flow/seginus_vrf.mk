@@ -145,6 +145,11 @@ TOP_VT_SETUP_MARGIN ?= 15
 # A cell is swapped only with this much hold slack, in ps, on every pin
 TOP_VT_HOLD_GUARD ?= 25
 TOP_FINAL_VT = LVT RVT SLVT
+# The GDS merge reads the cells' LEF from the flow's KLayout technology file, which is
+# written once, with the flavours of the stage that first needs it; it is removed after
+# the swap so that the finish writes it again with SLVT. With the file kept from before
+# the swap, sign-off's LVS found 606 cells not at their place in the GDS (top-final-21).
+TOP_KLAYOUT_TECH = $(TOP_WORK)/objects/asap7/seginus_vrf/$(TOP_VARIANT)/klayout.lyt
 
 .PHONY: vt-top
 vt-top: route-top
@@ -163,6 +168,7 @@ vt-top: route-top
 	    ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/vt_eco.tcl RUN_LOG_NAME_STEM=5_9_vt_eco && \
 	  grep -q "FLW-0822" $(TOP_LOGS)/5_9_vt_eco.log && \
+	  rm -f $(TOP_KLAYOUT_TECH) && \
 	  touch $(TOP_VT_DONE); \
 	fi
 	test -f $(TOP_VT_DONE)
