@@ -131,14 +131,20 @@ route-top: grt-top
 	test -f $(TOP_TIMING_DONE)
 	$(call top_cache,save,route,$(TOP_ROUTE_INPUTS))
 
-# Threshold-voltage swap on the routed database (vt_eco.tcl): the cells of paths short of
-# the setup margin, and the drivers of nets over the slew limit, take their SLVT twins,
-# which have the same footprint and pins, so no wire changes. The stage reads the route
-# stage's database, kept as 5_7_route.odb, extracts it, and writes 5_route.odb; its
-# marker file says that it is done for the current route. The finished top then takes
-# the SLVT library too.
-TOP_VT_DONE = $(TOP_RESULTS)/5_route_vt.done
-TOP_VT_INPUTS := $(TOP_DIR)/vt_eco.tcl flow/common/eco_extract.tcl
+# The last ECO on the routed database, in three sessions:
+# - register clock pins far from their driver move to a nearer net of the same gated
+#   clock, whatever the net's name, and the nets that lose or gain a pin are routed again
+#   over the kept wires of every other net (clock_pin_eco.tcl)
+# - extraction
+# - threshold-voltage swap (vt_eco.tcl): the cells of paths short of the setup margin,
+#   and the drivers of nets over the slew limit, take their SLVT twins, which have the
+#   same footprint and pins, so no wire changes
+# It starts from the route stage's database, kept as 5_7_route.odb, and writes
+# 5_route.odb; its marker file says that it is done for the current route. The finished
+# top then takes the SLVT library too.
+TOP_LATE_DONE = $(TOP_RESULTS)/5_route_late.done
+TOP_LATE_INPUTS := $(TOP_DIR)/clock_pin_eco.tcl $(TOP_DIR)/vt_eco.tcl flow/common/eco_extract.tcl \
+	flow/common/eco_route.tcl
 # Setup margin in ps: sign-off's own extraction read 1.6 ps better than the flow's on
 # top-final-20
 TOP_VT_SETUP_MARGIN ?= 15
@@ -151,32 +157,35 @@ TOP_FINAL_VT = LVT RVT SLVT
 # the swap, sign-off's LVS found 606 cells not at their place in the GDS (top-final-21).
 TOP_KLAYOUT_TECH = $(TOP_WORK)/objects/asap7/seginus_vrf/$(TOP_VARIANT)/klayout.lyt
 
-.PHONY: vt-top
-vt-top: route-top
-	$(call top_cache,restore,vt,$(TOP_VT_INPUTS)) || rm -f $(TOP_VT_DONE)
-	if [ ! -f $(TOP_VT_DONE) ] || [ $(TOP_TIMING_DONE) -nt $(TOP_VT_DONE) ]; then \
+.PHONY: late-eco-top
+late-eco-top: route-top
+	$(call top_cache,restore,late,$(TOP_LATE_INPUTS)) || rm -f $(TOP_LATE_DONE)
+	if [ ! -f $(TOP_LATE_DONE) ] || [ $(TOP_TIMING_DONE) -nt $(TOP_LATE_DONE) ]; then \
 	  if [ ! -f $(TOP_RESULTS)/5_7_route.odb ] || [ $(TOP_TIMING_DONE) -nt $(TOP_RESULTS)/5_7_route.odb ]; then \
 	    cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_7_route.odb; \
 	  fi && \
-	  cp $(TOP_RESULTS)/5_7_route.odb $(TOP_RESULTS)/5_route.odb && \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_8_vt.spef \
-	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_vt_extract && \
-	  grep -q "FLW-0790" $(TOP_LOGS)/5_8_vt_extract.log && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_INPUT_ODB=5_7_route.odb ECO_OUTPUT_ODB=5_route.odb \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/clock_pin_eco.tcl RUN_LOG_NAME_STEM=5_8_clock_pins && \
+	  grep -q "FLW-0832" $(TOP_LOGS)/5_8_clock_pins.log && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run ECO_SPEF=$(TOP_RESULTS)/5_9_late.spef \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_late_extract && \
+	  grep -q "FLW-0790" $(TOP_LOGS)/5_9_late_extract.log && \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
-	    ECO_INPUT_ODB=5_7_route.odb ECO_SPEF=$(TOP_RESULTS)/5_8_vt.spef \
+	    ECO_INPUT_ODB=5_route.odb ECO_SPEF=$(TOP_RESULTS)/5_9_late.spef \
 	    ECO_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ECO_VT_HOLD_GUARD=$(TOP_VT_HOLD_GUARD) \
 	    ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	    RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/vt_eco.tcl RUN_LOG_NAME_STEM=5_9_vt_eco && \
-	  grep -q "FLW-0822" $(TOP_LOGS)/5_9_vt_eco.log && \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/vt_eco.tcl RUN_LOG_NAME_STEM=5_10_vt_eco && \
+	  grep -q "FLW-0822" $(TOP_LOGS)/5_10_vt_eco.log && \
 	  rm -f $(TOP_KLAYOUT_TECH) && \
-	  touch $(TOP_VT_DONE); \
+	  touch $(TOP_LATE_DONE); \
 	fi
-	test -f $(TOP_VT_DONE)
-	$(call top_cache,save,vt,$(TOP_VT_INPUTS))
+	test -f $(TOP_LATE_DONE)
+	$(call top_cache,save,late,$(TOP_LATE_INPUTS))
 
-final-top: vt-top
+# As for the slice, the GDS merge runs only when its inputs change (-o check-klayout)
+final-top: late-eco-top
 	$(call top_cache,restore,final,$(TOP_FINAL_INPUTS)) || $(TOP_ORFS) clean_finish
-	$(TOP_ORFS) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' finish
+	$(TOP_ORFS) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' -o check-klayout finish
 	$(call top_cache,save,final,$(TOP_FINAL_INPUTS))
 
 # CI does not place the top, so the early check reads its netlist unless told otherwise.

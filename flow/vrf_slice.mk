@@ -82,9 +82,14 @@ route-slice: grt-slice
 	test -f $(SLICE_ECO_DONE)
 	@$(stage_cache) save $(SLICE_WORK) route $(SLICE_ROUTE_INPUTS)
 
+# The flow's GDS merge depends on a phony check that KLayout is installed, so every call
+# of its finish merged the GDS again, with new dates in the GDS and so a new checksum:
+# the slice's sign-off run then no longer matched the slice GDS that the top's sign-off
+# reads (check levels, run 21, after the scan check had called this target). The check
+# is taken as done (-o), and the merge runs when its real inputs change.
 final-slice: route-slice
 	@$(stage_cache) restore $(SLICE_WORK) final $(SLICE_FINAL_INPUTS) || $(SLICE_ORFS) clean_finish
-	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) finish
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) -o check-klayout finish
 	@$(stage_cache) save $(SLICE_WORK) final $(SLICE_FINAL_INPUTS)
 
 # Any OpenROAD script in the slice's flow settings, such as a report:

@@ -20,7 +20,7 @@
 #   - swaps the driver of each net with a pin over the slew limit, under the same guard
 #   - puts back every swapped cell on a path whose hold slack fell below the lesser of
 #     ECO_HOLD_SLACK_MARGIN and the worst hold slack before the stage
-# The input is the route stage's database (ECO_INPUT_ODB); the stage writes 5_route.odb.
+# The input is the clock pin ECO's database (ECO_INPUT_ODB); the stage writes 5_route.odb.
 # Times are in ps.
 
 source $::env(SCRIPTS_DIR)/load.tcl

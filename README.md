@@ -221,11 +221,14 @@ then the timing ECO: extraction, clock pins moved to nearer leaves, slew,
 setup and hold repair on the extracted parasitics, a fresh detailed route
 and the routing ECO again; the routing ECO runs in rounds of one session
 each, up to eight, and a round that the router stops on a pin without an
-access point runs again with that pin's net routed again too, and a marker between a supply and a signal net on another layer than M3 sends the signal net back to the router), `vt-top` (the last
-timing ECO on the routed database: cells of paths short of 15 ps of setup
-and drivers of nets over the slew limit take their SLVT twins, which have
-the same footprint and pins, under a hold guard, with no wire changed),
-`final-top` (which takes the SLVT library and layout too), `placed-timing-top` (the placed top's setup before
+access point runs again with that pin's net routed again too, and a marker between a supply and a signal net on another layer than M3 sends the signal net back to the router), `late-eco-top` (the last
+ECO on the routed database: register clock pins far from their driver move
+to a nearer net of the same gated clock, and those nets are routed again;
+then, after an extraction, cells of paths short of 15 ps of setup and
+drivers of nets over the slew limit take their SLVT twins, which have the
+same footprint and pins, under a hold guard, with no wire changed),
+`final-top` (which takes the SLVT library and layout too; the finish of
+either level merges the GDS only when its inputs change), `placed-timing-top` (the placed top's setup before
 repair) and `bumps-top`; the checks `flat-timing`,
 `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`,
 `scan-top`, `xcheck`, each with a `-bad` twin; `picture-slice`,
