@@ -145,6 +145,9 @@ over the die and 7 W/mm2 over a macro.
 Hand-off views
 --------------
 
+The views that the block is to hand off; the text after the table says
+which of them the Makefile writes today.
+
 .. list-table::
    :header-rows: 1
 
@@ -175,11 +178,18 @@ Hand-off views
 
 The Makefile builds the slice's GDS, netlist and SPEF (``make
 final-slice``) and its LEF and Liberty (``make abstract-slice``) under
-``build/vrf_slice/``. The top stops at placement today, and ``make
-signoff``, which is to rebuild every level from a clean checkout and run
-sign-off on each, does not exist yet. Each Liberty view is written in a
-session with one corner loaded, so that the fast view does not carry the
-slow clock-to-output.
+``build/vrf_slice/``, and the top's GDS, netlist and SPEF (``make
+final-top``) under ``build/seginus_vrf/``; ``make signoff`` rebuilds both
+levels from a clean checkout and runs sign-off on each. Each Liberty view
+of the slice is written in a session with one corner loaded, so that the
+fast view does not carry the slow clock-to-output. The top's LEF abstract
+and Liberty model are not written yet.
+
+Cell flavours: the slice uses the kit's LVT and RVT cells. The top uses
+them too, and its last timing ECO swaps a few hundred cells to their SLVT
+twins (608 on top-final-22, 0.26% of the block's instances against the
+specification's 25%), so the top's netlist, GDS and timing need the kit's
+SLVT library as well.
 
 The kit's register-file macro ships a typical timing view and no layout.
 Timing through a macro at SS and FF therefore carries a 10% derate and is

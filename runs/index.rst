@@ -389,3 +389,30 @@ area is the die. Records of each run are beside this file.
      - sign-off's routing and DRC pass
      - 549.5 x 222.5 um
      - ``top_route.rst``
+   * - top-final-21 (run 21)
+     - 91e14b6, 0f9de27 (kept stages of run 20)
+     - ``seginus_vrf``
+     - SLVT swap on run 20's routed database, finish, whole sign-off
+       (SIGNOFF FAIL, 26 pass: clocks, levels, LVS wells, record), the
+       project's checks
+     - +13.0 at sign-off (SS)
+     - 0
+     - +4.6 sign-off
+     - 0
+     - sign-off's routing and DRC pass
+     - 549.5 x 222.5 um
+     - ``top_route.rst``
+   * - slice-eco-5, top-final-22 (run 22)
+     - 6918f80 (kept stages of run 20)
+     - both
+     - clock pin moves and SLVT swap on run 20's routed database, finish,
+       the slice's whole sign-off (SIGNOFF PASS) and the top's (27 pass;
+       LVS wells open; levels, power, IR and record passing in a second
+       run), the project's checks
+     - slice +12.3; top +14.2 at sign-off (SS)
+     - 0
+     - slice +2.76; top +4.6 sign-off
+     - 0
+     - sign-off's routing and DRC pass
+     - 549.5 x 222.5 um
+     - ``top_route.rst``

@@ -7,23 +7,24 @@ port under a lane mask. It is built in ASAP7 for a 1.0 GHz core clock as
 eight hardened four-lane slices (`vrf_slice`, eight `fakeregfile_128x64`
 macros each, 64 in all) under a top level (`seginus_vrf`).
 
-![Top level, top-final-18](runs/images/seginus_vrf_final.png)
+![Top level, top-final-22](runs/images/seginus_vrf_final.png)
 
 The block is **not signed off**. The slice is: its whole `signoff` run
-says SIGNOFF PASS (28 checks) on slice-eco-5, which `make signoff` rebuilt
-byte for byte from an empty `build/` in run 20. The top is routed to a GDS
-over the eight slice copies (top-final-20, `make signoff` run 20 from an
-empty `build/`, every step in one piece); its whole `signoff` run says
-SIGNOFF FAIL: 25 checks pass, DRC, IR drop (1.36%), routing, gate
-simulation and mutants among them. Open: setup -58.4 ps at SS on 111
-endpoints (the issue sequencer's late registers into early scoreboard
-clock gates), 11 slew pins at SS, one clock pin's slew at TT (88.5 ps),
-LVS's wells item (a `tool:` row), and the record check, which fails
-because setup moved from run 18's recorded -30.0 ps by more than 20 ps
-(`runs/signoff.csv` is not renewed). Hold and port skew now pass. The top
-does not repeat run 18 from the same sources: its global placement
-differs from the first iteration (`runs/top_route.rst`, `signoff/pending`).
-The layout picture and IR maps are top-final-20's.
+says SIGNOFF PASS (28 checks) on slice-eco-5 (run 22, the current bench;
+`make signoff` rebuilt it byte for byte from an empty `build/` in run 20).
+The top is routed to a GDS over the eight slice copies, and top-final-22
+(run 22: run 20's routed top with the last ECO, three clock pins moved and
+608 cells swapped to SLVT) passes every check of its whole `signoff` run
+but one: setup +14.2 ps at SS, hold +4.6 ps at FF, slew, every clocks
+item, DRC, routing, IR drop (1.362%), gate simulation and mutants among
+them, with levels, power (247.18 mW) and the record passing in a second
+run once the slice's own run had ended (`runs/signoff.csv` renewed). Open:
+LVS's wells item (a `tool:` row, where `signoff` reports n-wells inside
+the hardened slices that it does not check), the whole-domain clock
+insertion and skew at SS and the flat timing's hold at FF on ports into
+the slices (the project's own checks), and a `make signoff` from an empty
+`build/` with the new last ECO stage, which runs 21 and 22 ran on run 20's
+kept route. The layout picture and IR maps are top-final-22's.
 
 ## Targets
 
@@ -81,6 +82,12 @@ top are estimates.
 | top sign-off, make signoff from an empty build | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; setup -58.4 ps at SS (111 endpoints, 2.268 ns), hold +4.6 ps, 11 slew pins at SS (0.343 ns), clock pin slew 88.5 ps at TT on one pin, port skew passes, IR 1.36% VDD / 0.78% VSS, 247.05 mW, DRC clean in the sampled windows, LVS wells (`tool:`), record fails | top-final-20, run 20, 80dce38 |
 | flat timing and clock domain, make signoff from an empty build | met; 600 ps and 100 ps | flat: setup -58.4 ps at SS, hold -4.0 ps at FF (2 of 6 good); clock domain 672.2 and 127.3 ps at SS fail, TT and FF pass | run 20, checks at b6daf16 |
 | block placed instances, SLVT, slice fit, make signoff from an empty build | about 199,000; 25%; 12 um | 237,347 (+19.3%); 0%; 10.80 um | run 20 |
+| top setup, hold, slew and clocks (sign-off), after the last ECO (SLVT swap only) | met; 320 ps; 60 ps | setup +13.0 ps at SS, hold +4.6 ps at FF, slew met (worst 0.3199 ns); clock pin slew 88.5 ps at TT on one pin fails | top-final-21, run 21, 91e14b6 and 0f9de27 on run 20's route |
+| top setup and hold (sign-off), after the last ECO | met | setup +14.2 ps at SS (memory return), +77.2 ps at TT; hold +4.6 ps at FF, +10.3 ps at TT, +12.2 ps at SS; every mode | top-final-22, run 22, 6918f80 on run 20's route (whole run) |
+| top slew and clocks (sign-off), after the last ECO | 320 ps; 60 ps and 50 ps | slew met, worst 0.3199 ns at SS; every clocks item passes (24 of 24), clock pin slew and port skew among them | top-final-22, run 22 |
+| SLVT share, block placed instances, slice fit, after the last ECO | at most 25%; about 199,000; 12 um | 0.26% (608 of 237,347); 237,347 (+19.3%); 10.80 um | run 22 |
+| top sign-off, after the last ECO | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; open LVS wells (`tool:`); levels and record failed because the slice's new run had not ended, and then passed with power and IR in a run of those checks (247.18 mW; IR 1.362% VDD, 0.732% VSS; record renewed) | top-final-22, run 22, 6918f80 on run 20's route |
+| flat timing and clock domain, after the last ECO | met; 600 ps and 100 ps | flat: 4 of 6 good, setup +11.2 ps and hold +2.1 ps at SS, hold -4.0 ps at FF (TNS -169.8 ps) on ports into the slices; clock domain 672.2 and 127.3 ps at SS fail, TT (491.4, 84.9) and FF (403.0, 78.4) pass | run 22 |
 
 ## Status
 
@@ -109,31 +116,29 @@ final netlists of both levels (all 18 chains), and the four-state reset
 check, each seen to fail on a bad input; the IR maps of both levels from
 the power-virus run (`runs/images`; the top's from top-final-18, run 19);
 `make signoff` in one piece from a clean checkout with a kept `build/`
-(run 19).
+(run 19) and from an empty one (run 20); setup, hold, slew and every
+clocks item of the routed top at sign-off (top-final-22, run 22).
 
-Open, each listed in `signoff/pending` with its figure, from top-final-18
-(`make signoff`, runs 18 and 19; run 19 is the last whole sign-off run): setup of the routed
-top, -30.0 ps at SS on 28 memory return endpoints (0.233 ns in all), and
-hold, -0.6 ps at FF on one top register pair; slew on 13 pins at SS
-(worst 0.336 ns) at the ends of the memory return's long nets; the clocks'
-port skew (65.0 ps at SS and 54.6 ps at TT against 50 ps; top-final-16
-passed it with the same flow); flat timing across the hierarchy (-12.9 ps
-setup at SS, hold -13.6 ps at SS and -22.9 ps at FF on port paths into
-the slices, whose flat port reference differs from the top's sign-off);
-the whole clock domain's insertion
-and skew (703.3 ps and 143.1 ps at SS, 524.4 and 114.9 ps at TT, against
-600 and 100 ps; FF passes), and the slice's insertion against its plan
-share (346 ps against 250 ps); the top's wells item, where `signoff`
-itself reports n-wells inside the hardened slices that it does not check
-(a `tool:` row, tried again on top-final-18 in runs 18 and 19 with the
-same result; the slice's own run passes wells and LVS and stands in);
-`make signoff` ran in one piece from an empty `build/` in run 20
-(80dce38), with the top's new figures above.
-The block's instance count is 20.2% above the specification's estimate of
-about 199,000 (an estimate, not a limit). The IR maps and the layout
-picture in `runs/images` are top-final-18's.
+Open, each listed in `signoff/pending` with its figure, from top-final-22
+(run 22, the last whole sign-off run): the top's wells item, where
+`signoff` itself reports n-wells inside the hardened slices that it does
+not check (a `tool:` row, tried again in runs 21 and 22 with the same
+2,280; the slice's own run passes wells and LVS and stands in); flat
+timing across the hierarchy, which passes at SS (setup +11.2 ps, hold
++2.1 ps) and in shift but reads -4.0 ps of hold at FF on ports into the
+slices, whose flat port reference differs from the top's sign-off; the
+whole clock domain's insertion and skew at SS (672.2 ps and 127.3 ps
+against 600 and 100 ps; TT and FF pass), and the slice's insertion against
+its plan share (346 ps against 250 ps); and `make signoff` from an empty
+`build/` with the last ECO stage: run 20 ran every step in one piece
+before that stage existed, and runs 21 and 22 ran it on run 20's kept
+route. The block's instance count is 19.3% above the specification's
+estimate of about 199,000 (an estimate, not a limit).
 
-Earlier tops: top-final-13 (whole run: setup -59.1 ps on 110 endpoints,
+Earlier tops: top-final-20 (run 20, `make signoff` from an empty `build/`:
+setup -58.4 ps on the scoreboard gate enables, 11 slew pins, one clock pin
+at 88.5 ps), top-final-18 (setup -30.0 ps on 28 memory return endpoints,
+port skew 65.0 ps), top-final-13 (whole run: setup -59.1 ps on 110 endpoints,
 16 slew pins, port skew 67.5 ps) and top-final-16 (sign-off items only:
 setup -51.0 ps on 36 endpoints, 9 slew pins, every clocks item passing);
 run 17, the first `make signoff`, stopped in the timing ECO on congestion
@@ -189,7 +194,18 @@ cost 40 ps of setup on the paths those registers start
 (`runs/top_route.rst`); the stage cache moved one level's kept results
 forward past the other level's views, and a fresh clone's restore window
 reached back past a view that make had just written, each redoing a
-synthesis until fixed (536a593, bd31438).
+synthesis until fixed (536a593, bd31438); the top's worst slew at SS
+after the SLVT swap is 0.3199 ns against 0.32 ns (0.13 ps to spare, on
+top-final-22), which the swap's slew round does not pad; the clock pin
+ECO reads each target net's pin count before any move, so several moves
+to one net could pass its cap of 24 pins (not met: 20 to 23 on
+top-final-22), and it repeats seven lines of the timing ECO's walk over
+clock nets; the flow's finish merged the GDS again on every call (a phony
+KLayout check), which broke the match between the slice's sign-off run and
+its GDS in run 21 until fixed (6918f80); runs 21 and 22 kept run 20's
+route, whose stamp was written again by hand after the Makefile gained
+the last ECO stage (the route recipe unchanged, the stamp having matched
+the committed inputs before the edit).
 
 ## Using the repository
 
