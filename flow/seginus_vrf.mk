@@ -4,8 +4,9 @@ TOP_CONFIG := $(PROJECT_DIR)/flow/seginus_vrf/config.mk
 TOP_WORK := $(BUILD_DIR)/seginus_vrf
 TOP_VARIANT ?= base
 TOP_RESULTS := $(TOP_WORK)/results/asap7/seginus_vrf/$(TOP_VARIANT)
-# Global placement repeats only at a fixed thread count: six, as in run 8
-TOP_CORES ?= 6
+# Global placement repeats only at a fixed thread count, so the count is pinned: ten,
+# beside the slice's sign-off on four (make signoff); runs 8 to 23 placed on six
+TOP_CORES ?= 10
 TOP_SLICE_VIEWS ?= $(BUILD_DIR)/vrf_slice/abstract
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
 	NUM_CORES=$(TOP_CORES) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
@@ -69,8 +70,9 @@ grt-top: cts-top
 	$(TOP_ORFS) grt
 	$(call top_cache,save,grt,$(TOP_GRT_INPUTS))
 
-# Detailed routing: ten threads, pinned, so that a run repeats
-TOP_ROUTE_CORES ?= 10
+# Detailed routing and the ECOs: twelve threads, pinned, so that a run repeats (runs 8 to
+# 23 used ten; at ten the router's peak was 31 GB of the machine's 48)
+TOP_ROUTE_CORES ?= 12
 # The violations that the router leaves are cleared by a scripted ECO on the routed
 # database (route_eco.tcl), once for each detailed route. Then the routed database is
 # extracted, slew, setup and hold are repaired on those parasitics (timing_eco.tcl), and
