@@ -105,12 +105,16 @@ run-slice:
 SLICE_CORNERS := slow typ fast
 SLICE_VIEWS ?= $(SLICE_WORK)/abstract
 
-# Rising slew in ps at the slices' clk pins on the routed top, the largest of the eight
-# at each corner on top-final-22 (make slice-clock-slew). The views' clock arcs do not
-# follow the slew, and the largest is the safe side for hold into the slices.
-SLICE_CLOCK_SLEW_slow := 159
-SLICE_CLOCK_SLEW_typ := 135
-SLICE_CLOCK_SLEW_fast := 126
+# Rising slew in ps at the slices' clk pins that the top's clock trunk delivers, the
+# largest of the eight at each corner, rounded up: 37.0, 32.5 and 31.0 ps on the tree of
+# run 24's top (top-cts-24, placement estimate, clock wires at M5's resistance); the
+# routed top is measured again by make slice-clock-slew. The views' clock arcs do not
+# follow the slew, and the largest is the safe side for hold into the slices. The views
+# of runs 22 to 24 took 159, 135 and 126 ps, measured on top-final-22, whose tree the
+# trunk replaced; at 159 ps the slow view gave a clock latency of 322.2 ps (top-cts-24).
+SLICE_CLOCK_SLEW_slow := 37
+SLICE_CLOCK_SLEW_typ := 33
+SLICE_CLOCK_SLEW_fast := 31
 
 define slice_abstract
 	rm -rf $(SLICE_VIEWS).new
