@@ -1,0 +1,53 @@
+# The top's last repair with new cells (last_eco.tcl), after the threshold-voltage swap
+# of late-eco-top and before the finish, in sessions of its own:
+# - extraction of the swapped database
+# - the repair of what the swap cannot mend (a net whose own wire is too slow), routing
+#   again only the nets that it changed, in up to four sessions: a pin that the router
+#   finds without an access point stops a session (FLW-0782) after listing the pin, and
+#   the next session repairs the same database again and routes that pin's net too
+# - where the repair changed the database, the routing ECO's rounds (route_eco.tcl) on
+#   what its route left
+# The stage has its own stamp and marker file, so that the route and late stages keep
+# theirs: it is redone when its inputs change or when late-eco-top has run again.
+
+TOP_LAST_DONE = $(TOP_RESULTS)/5_route_last.done
+TOP_LAST_INPUTS := flow/seginus_vrf_last.mk $(TOP_DIR)/last_eco.tcl $(TOP_DIR)/route_eco.tcl \
+	flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/connect_supplies.tcl
+# Setup margin in ps of the last repair, and the most nets that it may route again
+TOP_LAST_SETUP_MARGIN ?= 5
+TOP_LAST_NET_LIMIT ?= 200
+
+define top_last_eco
+rm -f $(TOP_ACCESS_FILE) && \
+	  for round in 1 2 3 4; do \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
+	      ECO_SPEF=$(TOP_RESULTS)/5_11_last.spef ECO_ACCESS_FILE=$(TOP_ACCESS_FILE) \
+	      ECO_LAST_SETUP_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	      ECO_LAST_NET_LIMIT=$(TOP_LAST_NET_LIMIT) \
+	      RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/last_eco.tcl RUN_LOG_NAME_STEM=$(1); \
+	    grep -q "FLW-0782" $(TOP_LOGS)/$(1).log || break; \
+	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).round$$round.log; \
+	  done && \
+	  grep -q "FLW-084[14]" $(TOP_LOGS)/$(1).log
+endef
+
+.PHONY: last-eco-top
+last-eco-top: late-eco-top
+	$(call top_cache,restore,last,$(TOP_LAST_INPUTS)) || rm -f $(TOP_LAST_DONE)
+	if [ ! -f $(TOP_LAST_DONE) ] || [ $(TOP_LATE_DONE) -nt $(TOP_LAST_DONE) ]; then \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
+	    ECO_SPEF=$(TOP_RESULTS)/5_11_last.spef \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_last_extract && \
+	  grep -q "FLW-0790" $(TOP_LOGS)/5_11_last_extract.log && \
+	  $(call top_last_eco,5_12_last_eco) && \
+	  if grep -q "FLW-0844" $(TOP_LOGS)/5_12_last_eco.log; then \
+	    $(call top_route_eco,5_13_route_eco); \
+	  fi && \
+	  rm -f $(TOP_KLAYOUT_TECH) && \
+	  touch $(TOP_LAST_DONE); \
+	fi
+	test -f $(TOP_LAST_DONE)
+	$(call top_cache,save,last,$(TOP_LAST_INPUTS))
+
+# The finish takes the last repair's database
+final-top: last-eco-top
