@@ -355,10 +355,13 @@ Each stays listed here until it is fixed.
   reads reaches the fail bits.
 - Each run uses one seed, and the random runs give about 170 passes that
   count for the latency figure, because conflicts and dependencies dominate.
-- The slice's timing views give its clock port no transition, so the top
-  reads hold into the slices 6 to 8 ps better than the slices see it with
-  40 to 60 ps of clock slew at their pins (a probe on slice-eco-5 in run
-  18, recorded in ``runs/top_route.rst``).
+- The slice's timing views cannot follow the clock slew at their clock
+  pin (``write_timing_model`` times every clock arc at the one slew set on
+  the port). Each view is written at the largest slew that the top's trunk
+  delivers at that corner, measured on a tree's placement estimate and
+  checked on the routed top by ``make slice-clock-slew``
+  (``runs/slice_views_clock.rst``). A top whose trunk changes needs the
+  figures measured again.
 - Incremental detailed routing on the routed top stops on scan enable
   pins without an access point, on nets that the ECO did not touch (two
   on top-eco-16). Each such stop costs a session of about four minutes.
@@ -370,10 +373,6 @@ Each stays listed here until it is fixed.
   ECO's misses.
 - The timing ECO's own timing after its repair does not survive its fresh
   detailed route. On run 16 it read +20.6 ps, and sign-off read -51.0 ps.
-- The top's global placement does not repeat from the same floorplan
-  database at the same thread count on the same machine (top-place-13
-  and top-place-14), and the rebuilt top did not repeat run 11c. The
-  slice repeated slice-eco-2 exactly on a new machine.
 - The memory return registers, which take ``mem_wr_*`` 550 ps into the
   cycle, stay the top's worst setup paths (+14.2 ps on top-final-22). The
   tree leaves their branches early against the port budget's reference

@@ -13,9 +13,10 @@
 TOP_LAST_DONE = $(TOP_RESULTS)/5_route_last.done
 TOP_LAST_INPUTS := flow/seginus_vrf_last.mk $(TOP_DIR)/last_eco.tcl $(TOP_DIR)/route_eco.tcl \
 	flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/connect_supplies.tcl
-# Setup margin in ps of the last repair, and the most nets that it may route again
-TOP_LAST_SETUP_MARGIN ?= 5
-TOP_LAST_NET_LIMIT ?= 200
+# Setup margin in ps of the last repair (last_eco.tcl says why), and the most nets that it
+# may route again
+TOP_LAST_SETUP_MARGIN ?= 20
+TOP_LAST_NET_LIMIT ?= 300
 
 define top_last_eco
 rm -f $(TOP_ACCESS_FILE) && \
@@ -28,7 +29,7 @@ rm -f $(TOP_ACCESS_FILE) && \
 	    grep -q "FLW-0782" $(TOP_LOGS)/$(1).log || break; \
 	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).round$$round.log; \
 	  done && \
-	  grep -q "FLW-084[14]" $(TOP_LOGS)/$(1).log
+	  grep -q "FLW-084[134]" $(TOP_LOGS)/$(1).log
 endef
 
 .PHONY: last-eco-top

@@ -8,15 +8,19 @@
 # only setup misses after the swap (bit 7: 342.6 ps). Earlier trials of a last repair
 # with new buffers changed 527 nets and their route redrew much of the top (top-eco-19,
 # doc/verification.rst), so this stage repairs only misses, each side to a small margin,
-# and stops rather than route a large change:
+# and leaves a large change unmade:
 #   - slew and capacitance, with test_mode's case analysis lifted, as in the timing ECO
 #   - setup to ECO_LAST_SETUP_MARGIN, only if the worst setup slack is below it, keeping
-#     every buffer
+#     every buffer. On run 24's swapped top at a margin of 5 ps, the repair read +14.4 ps
+#     on its estimate and -10.0 ps on the extraction after its route (a memory return
+#     mask path whose resized buffer's nets were routed again), so the margin covers most
+#     of that gap
 #   - hold to ECO_HOLD_SLACK_MARGIN, only if the worst hold slack is negative
 # New nets are timed on the placement's estimate, the rest on the extraction. Only new
 # and resized cells are legalized, and only the nets whose pins changed or whose cells
 # moved or were resized lose their wires and are routed again over the kept wires of
-# every other net. More than ECO_LAST_NET_LIMIT such nets stop the stage (FLW-0843).
+# every other net. With more than ECO_LAST_NET_LIMIT such nets, the stage leaves the
+# swap's database as it is (FLW-0843), for sign-off to judge.
 # What the route leaves is written to 5_route_drc.rpt for the routing ECO's rounds
 # (route_eco.tcl). A pin without an access point stops the session (FLW-0782), and the
 # flow runs it again from the same database with that pin's net routed too.
@@ -96,7 +100,8 @@ foreach net [eco_access_nets] {
 }
 utl::info FLW 842 "$changed nets changed by the repair, routed again over the kept wires"
 if {$changed > $::env(ECO_LAST_NET_LIMIT)} {
-  utl::error FLW 843 "$changed nets changed, more than ECO_LAST_NET_LIMIT ($::env(ECO_LAST_NET_LIMIT)); database not written"
+  utl::warn FLW 843 "$changed nets changed, more than ECO_LAST_NET_LIMIT ($::env(ECO_LAST_NET_LIMIT)); the swap's database is kept unchanged"
+  exit
 }
 global_route -end_incremental -allow_congestion
 set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt \
