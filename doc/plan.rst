@@ -562,8 +562,8 @@ falls towards the end, where each buffer costs routing.
    * - slice, ECO after detailed route (only on a miss)
      - 10
      - 10
-     -
-     -
+     - 10
+     - 10
    * - top, timing ECO after detailed route
      - 20
      - 5
@@ -574,6 +574,12 @@ falls towards the end, where each buffer costs routing.
      - kept above 5, 25 on a swapped cell
      - 3
      -
+   * - top, last repair with new cells (only on a miss; at most 300 nets
+       routed again)
+     - 20
+     - 5
+     - 10
+     - 10
 
 The top's timing ECO repairs hold to 5 ps only. At 10 ps its first trial
 put 1,113 hold buffers into the band's centre, where the router then
@@ -599,7 +605,10 @@ run 22's placed top, this reached the slice pins at about 221 ps at SS
 within 1.7 ps of each other, and gave 565.9 ps of insertion and 71.0 ps of
 skew over the whole domain at SS at the tree stage, against 667.6 ps and
 136.2 ps for the tree builder's own trunk (``runs/top_clock_tree.rst``).
-The shares below stay until a routed top confirms these estimates. Inside
+The first routed top with this trunk (top-final-24, ``runs/run24_25.rst``)
+read 629.8 ps and 136.0 ps over the whole domain at SS, 486.0 ps and
+104.5 ps at TT, 402.6 ps and 86.6 ps at FF, so the shares below stay
+unmet at SS and TT. Inside
 the slice, the mean sink is 306 ps from the pin at SS, three BUFx8 levels
 ahead of each clock gate, and the macros 40 ps later
 (``runs/clock_insertion.rst``).

@@ -399,6 +399,30 @@ Each stays listed here until it is fixed.
   redrew far more than the 527 changed nets (not traced). In the same
   trial, balancing the issue sequencer's gates for port skew cost 40 ps of
   setup on the paths that those registers start.
+- The last repair (``last_eco.tcl``) routes its changed nets over the
+  kept wires, and the router stops on scan enable pins of the write slot
+  registers without an access point (DRT-1231), on nets that the repair
+  did not touch. Each stop costs a session, and the scan enable net then
+  routed again spans the slot: on run 24's top, the route over the kept
+  wires read 883 violations after its first iteration and ended clean
+  (``runs/run24_25.rst``).
+- The last repair routes again the nets of a cell that only took another
+  threshold-voltage flavour, whose pins and footprint are the same (26 of
+  the 29 cells that it resized on run 24's top, whose nets made most of
+  the 81 that it routed again).
+- ``last_eco.tcl`` counts slew and capacitance misses with its own copy of
+  the timing ECO's six-line procedure, and the late ECO's comment in
+  ``flow/seginus_vrf.mk`` does not name the last repair, which lives in
+  ``flow/seginus_vrf_last.mk``: changing ``flow/seginus_vrf.mk`` or
+  ``timing_eco.tcl`` would have sent a kept route back to detailed routing.
+- The M7 stitches over the middle slices (``pdn_stitch.tcl``) copy only
+  the vias of the nearest strap, and their M5 and M6 landings make 352
+  bends on each layer that sign-off's DRC fails (top-final-24). They were
+  judged on IR alone in their trial.
+- One port register of the top's ungated tree (``u_write_arb.alu_mask[15]``
+  on top-final-24) hangs on a leaf whose stage takes 108.8 ps at SS, and
+  arrives 55 ps after the port registers' mean. No stage balances leaves
+  of one tree after the tree builder.
 - The top's worst slew at SS after the SLVT swap is 0.3199 ns against
   0.32 ns (0.13 ps to spare on top-final-22), and the swap's slew round
   leaves no margin below the limit.

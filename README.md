@@ -155,7 +155,8 @@ Other targets:
 | `abstract-slice`, `abstract-slice-place` | the slice's LEF and one Liberty view a corner, each written in a session of its own, from the final or the placed slice |
 | `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `grt-top` | the top flow up to global routing |
 | `route-top` | detailed routing and the routing ECO, then the timing ECO (extraction, clock pins moved to nearer leaves, slew, setup and hold repair on the extracted parasitics, a fresh detailed route) and the routing ECO again |
-| `late-eco-top` | the last ECO on the routed database. Register clock pins far from their driver move to a nearer net of the same gated clock, and those nets are routed again. Then, after an extraction, cells of paths short of 15 ps of setup and drivers of nets over the slew limit take their SLVT twins, which have the same footprint and pins, under a hold guard and with no wire changed |
+| `late-eco-top` | the late ECO on the routed database. Register clock pins far from their driver move to a nearer net of the same gated clock, and those nets are routed again. Then, after an extraction, cells of paths short of 15 ps of setup and drivers of nets over the slew limit take their SLVT twins, which have the same footprint and pins, under a hold guard and with no wire changed |
+| `last-eco-top` | the last repair with new cells (`flow/seginus_vrf_last.mk`): after an extraction of the swapped database, slew, capacitance and setup misses are repaired (setup to 20 ps), and only the nets that changed are routed again, over the kept wires; with more than 300 such nets the swapped database is kept |
 | `final-top` | the top's GDS, netlist and SPEF, with the SLVT library and layout |
 | `placed-timing-top` | the placed top's setup before repair |
 | `bumps-top` | the bump feed points for the drop analysis (`signoff/seginus_vrf.bumps.toml`) |
@@ -174,14 +175,14 @@ that pin's net routed again too, and a marker between a supply and a
 signal net on another layer than M3 sends the signal net back to the
 router. The finish of either level merges the GDS only when its inputs
 change. Placement and routing run at pinned thread counts (six and eight
-for the slice, six and ten for the top), since their results repeat only
-at a fixed count.
+for the slice, ten and twelve for the top), since their results repeat
+only at a fixed count.
 
 `build/` may be a link to a folder elsewhere (for example under
 `/var/cache`), so that results survive a fresh checkout. A stage of either
 level is redone when the content of its inputs changes, not their dates
 (`scripts/stage_cache.py`, with each stage's inputs listed in
-`flow/vrf_slice.mk` and `flow/seginus_vrf.mk`). The ECO sessions after
+`flow/vrf_slice.mk`, `flow/seginus_vrf.mk` and `flow/seginus_vrf_last.mk`). The ECO sessions after
 each level's detailed route run once for each detailed route, and a kept
 routed database is not changed again.
 
