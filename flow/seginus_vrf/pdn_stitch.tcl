@@ -28,9 +28,11 @@ set stitch_xmin [[$west getBBox] xMin]
 set stitch_xmax [[$east getBBox] xMax]
 set slice_top [[$west getBBox] yMax]
 
-# Supply shapes by net and layer
+# Supply shapes by net and layer, and the patches that pdngen adds where a stack's via
+# landings differ in size (DRCFILL), which make each landing one rectangle
 set straps {}
 set vias {}
+set fills {}
 foreach name {VDD VSS} {
   set swire [lindex [[$block findNet $name] getSWires] 0]
   dict set swires $name $swire
@@ -41,6 +43,8 @@ foreach name {VDD VSS} {
         if {$via ne "NULL"} {
           dict lappend vias $name [list $box $via [[$via getBottomLayer] getName]]
         }
+      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend fills $name $box
       } else {
         dict lappend straps $name,[[$box getTechLayer] getName] $box
       }
@@ -87,6 +91,7 @@ set regular [lsort -integer -index 0 $regular]
 # One stitch midway between each pair of neighbouring straps, of the east strap's net
 set stitches 0
 set copied 0
+set patches 0
 set skipped 0
 for {set i 1} {$i < [llength $regular]} {incr i} {
   lassign [lindex $regular [expr {$i - 1}]] west_center
@@ -95,6 +100,7 @@ for {set i 1} {$i < [llength $regular]} {incr i} {
   set shift [expr {$center - $east_center}]
   set half [expr {([$box xMax] - [$box xMin]) / 2}]
   set swire [dict get $swires $name]
+  set copied_boxes {}
   odb::dbSBox_create $swire [$box getTechLayer] [expr {$center - $half}] $stitch_ymin \
     [expr {$center + $half}] $stitch_ymax STRIPE
   incr stitches
@@ -123,9 +129,37 @@ for {set i 1} {$i < [llength $regular]} {incr i} {
     }
     lassign [$via_box getViaXY] x y
     odb::dbSBox_create $swire $via [expr {$x + $shift}] $y STRIPE
+    lappend copied_boxes [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
     incr copied
   }
+
+  # The strap's landing patches in the same height go with its vias. Without them, the
+  # single-cut M5-M6 via's landings stand out of the wider M4-M5 and M6-M7 landings, and
+  # sign-off's DRC read 352 bends on each of M5 and M6 under the stitches (top-final-24).
+  # Only a patch that overlaps a via copied for this stitch is copied.
+  if {[dict exists $fills $name]} {
+    foreach fill [dict get $fills $name] {
+      if {[$fill xMin] < [$box xMin] || [$fill xMax] > [$box xMax] ||
+          [$fill yMin] < $stitch_ymin || [$fill yMax] > $stitch_ymax} {
+        continue
+      }
+      set on_via 0
+      foreach copied_box $copied_boxes {
+        lassign $copied_box cx1 cy1 cx2 cy2
+        if {$cx1 < [$fill xMax] && $cx2 > [$fill xMin] && $cy1 < [$fill yMax] && $cy2 > [$fill yMin]} {
+          set on_via 1
+          break
+        }
+      }
+      if {!$on_via} {
+        continue
+      }
+      odb::dbSBox_create $swire [$fill getTechLayer] [expr {[$fill xMin] + $shift}] [$fill yMin] \
+        [expr {[$fill xMax] + $shift}] [$fill yMax] DRCFILL
+      incr patches
+    }
+  }
 }
-utl::info FLW 751 [format "M7 stitches: %d over x %.3f to %.3f um, y %.3f to %.3f um, %d vias copied, %d left out with no rail or strap to land on" \
+utl::info FLW 751 [format "M7 stitches: %d over x %.3f to %.3f um, y %.3f to %.3f um, %d vias copied, %d left out with no rail or strap to land on, %d landing patches copied" \
   $stitches [expr {double($stitch_xmin) / $dbu}] [expr {double($stitch_xmax) / $dbu}] \
-  [expr {double($stitch_ymin) / $dbu}] [expr {double($stitch_ymax) / $dbu}] $copied $skipped]
+  [expr {double($stitch_ymin) / $dbu}] [expr {double($stitch_ymax) / $dbu}] $copied $skipped $patches]
