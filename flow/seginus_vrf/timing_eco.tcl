@@ -19,9 +19,9 @@
 #     its net is repaired too, and sets the case analysis again
 #   - repairs setup, then hold, each only on its own miss, to the margins below, then
 #     setup again after a hold repair, keeping every buffer
-#   - legalizes only new and resized cells, routes again globally every net whose pins
-#     changed or whose cells moved or took another master, then routes every signal net
-#     in detail from its guide, and fills the rows again
+#   - legalizes only new and resized cells, counts the nets whose pins changed or whose
+#     cells moved or took another master, routes every signal net again globally and
+#     then in detail from the new guides, and fills the rows again
 # With every slew, capacitance, setup and hold check met, the database is left as it was.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -80,7 +80,6 @@ remove_fillers
 set snapshot [eco_snapshot $block]
 
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 foreach move $sink_moves {
   lassign $move iterm from to distance new_distance
   $iterm disconnect
@@ -96,10 +95,18 @@ if {[llength $sink_moves]} {
 # alone, the resizer has no parasitics for a new net (EST-0027: wire load models, which
 # the kit lacks, so no wire at all): in top-final-12 this stage put a BUFx2 on a new
 # 147 um memory return net that it read as met, and sign-off read 424 ps of slew at its
-# D pins and -137.3 ps of setup. Estimating sets the global route as the resizer's source
-# for changed nets; reading the SPEF again then restores the extracted values on the rest.
-estimate_parasitics -global_routing
-eco_report "on global-route estimates"
+# D pins and -137.3 ps of setup. Estimating sets the placement's estimate as the resizer's
+# source for changed nets; reading the SPEF again then restores the extracted values on
+# the rest. The global route's estimate, on an incremental global route opened before
+# the repairs, served here until run 25, whose setup repair stopped the stage after 1,574
+# passes: the incremental route, which that estimate updates after each change, read an
+# edge's usage as 65535 against a limit of 3400 (GRT-0229), an underflow of its count.
+# With the placement's estimate and the incremental route still open, a trial on run 25's
+# routed top stopped after 30 passes on GRT-0703 (no segment reaches a pin). The stage
+# therefore opens no incremental route: it routes every net globally once, after the
+# repairs, since every signal net is routed again in detail below anyway.
+estimate_parasitics -placement
+eco_report "on placement estimates"
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -129,13 +136,8 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
 eco_legalize_new $block $snapshot
 check_placement -verbose
 set changed [eco_rip_changed $block $snapshot]
-utl::info FLW 802 "$changed nets changed by the repair, routed again globally"
-# The changed nets' guides may overflow: on make signoff's top (1,479 nets changed) the
-# incremental global route ended with congestion (GRT-0116) and stopped the stage. The
-# detailed router takes the guides as they are and reports what it cannot route, which the
-# routing ECO rounds then clear.
-global_route -end_incremental -allow_congestion
-# The detailed router then routes every signal net afresh from its guides. Routed on top
+utl::info FLW 802 "$changed nets changed by the repair; every net is routed again globally"
+# The detailed router then routes every signal net afresh from new guides. Routed on top
 # of the kept wires, the changed nets left 3,040 and 2,709 violations after eleven rounds
 # in the first two trials of this stage (2,878 and 773 nets changed), each stalled from
 # the fourth round on in the band's centre; the first route of the same design, from
@@ -147,7 +149,12 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 806 "wires of all $rerouted signal nets removed; their guides are kept"
+utl::info FLW 806 "wires of all $rerouted signal nets removed"
+# The guides may overflow: on make signoff's top (1,479 nets changed) an incremental
+# global route ended with congestion (GRT-0116) and stopped the stage. The detailed router
+# takes the guides as they are and reports what it cannot route, which the routing ECO
+# rounds then clear.
+global_route -allow_congestion
 set violations [eco_detailed_route $::env(REPORTS_DIR)/5_route_drc.rpt \
   -repair_pdn_vias $::env(REPAIR_PDN_VIA_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 filler_placement $::env(FILL_CELLS)
