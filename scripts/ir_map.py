@@ -9,9 +9,24 @@ that maps of one net before and after a change share a scale. The scale goes on 
 """
 
 import csv
+import struct
 import sys
+import zlib
 
-from layout_picture import write_png
+
+# The layout pictures moved to KLayout and took their PNG writer with them, so the map
+# writes its own: 8-bit RGB rows, each led by filter byte 0
+def write_png(path, width, height, rows):
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    raw = b"".join(b"\x00" + bytes(row) for row in rows)
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
 
 
 def main():
