@@ -2,8 +2,9 @@
 #
 # The PNG files in runs/images are generated here and committed with these targets. They
 # are drawn from the run in build/, or from the results folders named by PICTURE_TOP and
-# PICTURE_SLICE. The committed ones come from run 22's results (top-final-22 and
-# slice-eco-5, placement pictures from the same folders). Each slice instance in the top's
+# PICTURE_SLICE. The committed ones come from run 24's build (top-final-24L, which is
+# top-final-24 with the last repair, and slice-eco-7; placement pictures from the same
+# folders). Each slice instance in the top's
 # pictures is drawn from the slice's own final database.
 
 PICTURE_TOP ?= $(TOP_RESULTS)
