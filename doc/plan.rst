@@ -742,7 +742,36 @@ slices' M6 and to the band's rows. Above the middle two slices, short M7
 stitches between the straps double the via stacks on the rows below the
 first memory-return corridor, which hold the memory-return bus drivers.
 The hot spots that these local straps clear, and the maps before and
-after, are in the run record of the IR drop hot spots.
+after, are in the run record of the IR drop hot spots
+(``runs/ir_hot_spots.rst``). Before, on run 22, and after, on the rebuilt
+slice-eco-7 and top-final-24L, at the run's own power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD before
+     - VDD after
+     - VSS before
+     - VSS after
+   * - slice (extra M5 strap pair beside each macro column)
+     - 1.87 mV
+     - 1.09 mV
+     - 1.88 mV
+     - 1.19 mV
+   * - top (M7 stitches above the middle slices)
+     - 9.53 mV
+     - 5.82 mV
+     - 5.13 mV
+     - 6.12 mV
+
+.. image:: ../runs/images/seginus_vrf_ir_VDD_before.png
+.. image:: ../runs/images/seginus_vrf_ir_VDD_after.png
+
+The top's VSS drop rose on the rebuilt top, where the band is placed
+differently; its cause has not been traced. The stitches' first version copied the straps' vias without their landing
+patches and broke sign-off's DRC on M5 and M6 (top-final-24); the script
+copies the patches since commit 526c7e5.
 
 The top's analysis must carry every slice's current at its real position,
 including 2.0 mW for each macro spread over its own area, and not just the

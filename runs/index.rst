@@ -490,6 +490,58 @@ area is the die. Records of each run are beside this file.
      - not run
      - unchanged
      - ``ir_hot_spots.rst``
+   * - slice-eco-7, top-final-24 (run 24)
+     - 959a578 (``make signoff`` from an empty ``build/``)
+     - both
+     - every step in one run: slice to GDS and views, its sign-off (28
+       groups passing, electrical failing only on its stale pending row), top to GDS with
+       the scripted trunk, its sign-off (SIGNOFF FAIL), the project's
+       checks
+     - slice +12.1; top -72.5 after detailed route, -37.95 at sign-off
+     - top -74.4 after the SLVT swap
+     - slice +2.9; top +3.08 at sign-off
+     - 0
+     - top: 704 bends on M5 and M6 under the M7 stitches
+     - 122,253.6 and 9,069.9 um2
+     - ``run24_25.rst``
+   * - slice-eco-7, top-final-25 (run 25)
+     - c2d3dfc (``make signoff`` from an empty ``build/``)
+     - both
+     - slice to GDS and views at the trunk's clock slew, its sign-off
+       (SIGNOFF PASS); the top to its timing ECO, which stopped on
+       GRT-0229
+     - slice +12.1; top -42.4 after the tree, -33.8 at global route,
+       -98.1 after detailed route
+     - top -11,931.4 after detailed route
+     - slice +2.9; top -1.17 after detailed route
+     - 0
+     - slice clean; top not finished
+     - 9,069.9 um2 (slice)
+     - ``run24_25.rst``
+   * - top-final-24L (run 24 with the last repair)
+     - ffe20e0 on run 24's kept stages
+     - ``seginus_vrf``
+     - the last repair with new cells on top-final-24's swapped database,
+       its finish, both levels' sign-off and the project's checks
+     - +13.2 on the repair's estimate; -9.5 at sign-off (SS)
+     - -20.6 at sign-off
+     - +3.08 at sign-off (FF)
+     - 0
+     - 704 bends on M5 and M6 under the M7 stitches; routing clean
+     - 122,253.6 um2
+     - ``run24_25.rst``
+   * - top-teco-25 (timing ECO trial on run 25's routed top)
+     - 3ce8e94
+     - ``seginus_vrf``
+     - the timing ECO without an incremental global route, on a copy of
+       run 25's routed database: repair, global route, detailed route
+     - -41.9 on the repair's estimate; not extracted (stopped in detailed routing)
+     - 
+     - +5.15 on the repair's estimate
+     - not read
+     - 66 router violations after nine iterations; stopped for memory
+     - 549.5 x 222.5 um
+     - ``run24_25.rst``
 
 Earlier results by target
 -------------------------

@@ -305,12 +305,63 @@ floorplan with these scripts and signed off. The maps are then made with
 ``make ir-maps`` (tag ``after``, the top's tables taken from a run that
 counted the slices' power).
 
+After: the rebuilt levels
+-------------------------
+
+Both levels were rebuilt with the local straps and stitches from an empty
+``build/`` (runs 24 and 25, ``run24_25.rst``), and the maps were made with
+``make ir-maps IR_MAP_TAG=after`` from the sign-off runs on slice-eco-7
+(run 24's build, the same databases as run 25's) and on top-final-24L
+(its second run of power and IR, which counted the slices' power:
+248.1 mW; the first, beside the slice's own run, had counted none). Before is run 22 (slice-eco-5,
+top-final-22), on the same scale for each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - Before (run 22)
+     - After
+   * - ``vrf_slice`` VDD
+     - 1.87 mV (0.267%)
+     - 1.09 mV (0.156%)
+   * - ``vrf_slice`` VSS
+     - 1.88 mV (0.269%)
+     - 1.19 mV (0.170%)
+   * - ``seginus_vrf`` VDD
+     - 9.53 mV (1.362%)
+     - 5.82 mV (0.831%)
+   * - ``seginus_vrf`` VSS
+     - 5.13 mV (0.732%)
+     - 6.12 mV (0.874%)
+   * - both levels at 1.25 times the power, worse rail
+     - 2.04% (VDD)
+     - 1.31% (VSS: (0.170% + 0.874%) x 1.25)
+
+.. image:: images/vrf_slice_ir_VDD_before.png
+.. image:: images/vrf_slice_ir_VDD_after.png
+.. image:: images/vrf_slice_ir_VSS_before.png
+.. image:: images/vrf_slice_ir_VSS_after.png
+.. image:: images/seginus_vrf_ir_VDD_before.png
+.. image:: images/seginus_vrf_ir_VDD_after.png
+.. image:: images/seginus_vrf_ir_VSS_before.png
+.. image:: images/seginus_vrf_ir_VSS_after.png
+
+The top's VDD drop is lower than the trial's (6.56 mV) as well, but its
+VSS drop rose from 5.13 to 6.12 mV (the trial read 3.87 mV). The rebuilt
+top places its band differently; where its worst VSS point now lies, and
+what draws the current there, has not been traced. Timing and IR
+hold together on neither final database: top-final-24L misses setup by
+9.5 ps at SS, and the stitches that cleared the top's hot spot broke
+sign-off's DRC on M5 and M6 (their copied vias lacked the strap's landing
+patches, fixed in the script at 526c7e5 and not yet rebuilt). The
+slice's database meets both.
+
 Open and unchecked
 ------------------
 
-* No level has been rebuilt with the changes. Detailed routing, timing,
-  DRC and LVS on the changed grids are unknown, and IR and timing have
-  not been shown together on a final database.
+* Both levels were rebuilt with the changes (above). The top's stitches
+  broke DRC, and the top with the fixed stitches has not been built.
 * The top's routing ECO (``route_eco.tcl``) removes grid vias whose M3
   landings touch the router's last markers. More stacks in the driver
   rows give it more to remove, which would take back part of the gain.

@@ -10,11 +10,11 @@ seginus_vrf,core_area_um2,121660
 seginus_vrf,die_area_um2,122254
 seginus_vrf,excepted_endpoints,852
 seginus_vrf,exceptions,10
-seginus_vrf,hold_slack_ns,0.004599
+seginus_vrf,hold_slack_ns,0.003075
 seginus_vrf,max_delays_ns,11
 seginus_vrf,period_ns,1
-seginus_vrf,power_mw,247.178
-seginus_vrf,setup_slack_ns,0.014183
+seginus_vrf,power_mw,248.132
+seginus_vrf,setup_slack_ns,-0.009487
 seginus_vrf,synth_cells,23449
 seginus_vrf,timed_endpoints,52560
 seginus_vrf,wire_length_um,652877

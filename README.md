@@ -7,122 +7,105 @@ port under a lane mask. It is built in ASAP7 for a 1.0 GHz core clock as
 eight hardened four-lane slices (`vrf_slice`, eight `fakeregfile_128x64`
 macros each, 64 in all) under a top level (`seginus_vrf`).
 
-![Top level, top-final-22](runs/images/seginus_vrf_final.png)
+![Top level, top-final-24L](runs/images/seginus_vrf_final.png)
 
 ## Results
 
-The block is **not signed off** (see Status). Unless a row says otherwise,
-every figure comes from run 22, which is top-final-22 over slice-eco-5,
-built by the flow at commit 6918f80 and recorded at commit 3ac095c.
-Figures that rest on the macros' typical-only timing view or on the
-slice's abstract views at the top are estimates. The
-[runs table](runs/index.rst) lists every run with its record and the
-earlier figures of each target.
+The block is **not signed off** (see Status). The figures come from the
+latest build of each level on this machine: the slice from runs 24 and 25
+(slice-eco-7, the same databases from an empty `build/` at commits 959a578
+and c2d3dfc), and the top from run 24 (top-final-24, `make signoff` from an
+empty `build/` at 959a578) finished with the last repair at commit ffe20e0
+(top-final-24L). The project's checks ran on top-final-24L at commit
+3ce8e94. Figures that rest on the macros' typical-only timing view or on
+the slice's abstract views at the top are estimates. The
+[runs table](runs/index.rst) lists every run with its record
+([runs/run24_25.rst](runs/run24_25.rst) for these) and the earlier
+figures of each target.
 
 | Target | Specification | Measured | Met | Run, commit |
 |---|---|---|---|---|
-| wave32 rate, conflict-free | at least 1000 per kcycle | 1000 | yes | run 22, 6918f80 |
-| wave64 rate, power-virus run | at least 500 per kcycle | 500 | yes | run 22, 6918f80 |
-| operand latency, no conflict or pending row | at most 8 cycles | 7 | yes | run 22, 6918f80 |
-| line and branch coverage | at least 90% | top 98.8% and 97.6%, slice 100% and 100% | yes | run 22, 6918f80 |
-| mutants caught, all and control | at least 85% and 70% | top 27 of 30 and 18 of 20, slice 27 of 30 and 15 of 20 | yes | run 22, 6918f80 |
-| slice setup and hold, every mode at SS, TT and FF | no negative slack | setup +12.3 ps at SS, +147.5 ps at TT, +194.8 ps at FF, hold +2.76 ps at FF, +14.4 ps at TT, +34.6 ps at SS | yes | slice-eco-5, run 22, 6918f80 |
-| top setup and hold, every mode at SS, TT and FF | no negative slack | setup +14.2 ps at SS (memory return), +77.2 ps at TT, +112.7 ps at FF, hold +4.6 ps at FF, +10.3 ps at TT, +12.2 ps at SS | yes | top-final-22, run 22, 6918f80 |
-| slew and capacitance, every mode and corner | at most 320 ps and 23.04 fF | top 0.3199 ns at SS (0.13 ps to spare) and 13.25 fF, slice 0.3047 ns and 3.191 fF | yes | run 22, 6918f80 |
-| clock pin slew at TT | at most 60 ps | top 51.1 ps, slice 29.0 ps | yes | run 22, 6918f80 |
-| port skew of `core_clk` port registers | at most 50 ps | top 43.7 ps at SS, 40.9 ps at TT, 38.9 ps at FF, slice 16.0 ps at SS. The top's port reference (the mean over its own registers) is 611.4 ps at SS, 450.2 ps at TT and 359.8 ps at FF | yes | run 22, 6918f80, reference by `make port-reference` at d6430de |
-| clock insertion and skew, whole `core_clk` domain, no derate | at most 600 ps and 100 ps | 672.2 ps and 127.3 ps at SS, 491.4 and 84.9 ps at TT, 403.0 and 78.4 ps at FF | no, at SS | `make clock-domain`, run 22 |
-| clock insertion and skew, slice alone | 250 ps and 60 ps (the plan's share) | 345.9 ps and 58.1 ps at SS | no, insertion | `make clock-domain`, run 22 |
-| IR drop, slice, power-virus run | at most 0.8% (1.0% at 1.25 times the power) | 0.27% (1.87 mV on VDD, 1.88 mV on VSS) | yes | slice-eco-5, run 22, 6918f80 |
-| IR drop, top, power-virus run | at most 1.6% (2.0% at 1.25 times the power) | 1.362% on VDD (9.53 mV), 0.732% on VSS (5.13 mV) | yes | top-final-22, run 22, 6918f80 |
-| IR drop, both levels added, at 1.25 times the power | at most 3% per rail | 2.04% on VDD, 1.25% on VSS | yes | the two rows above, added and scaled |
-| power, power-virus run | no limit (300 mW estimated in the plan) | 247.18 mW, each slice 27.06 mW with 17.2 mW in its macros | no target | run 22, 6918f80 |
-| DRC and routing | clean | top DRC clean in the 253 of 1,265 windows that the deck drew, slice in 36 of 96, routing passes at both levels | yes | run 22, 6918f80 |
-| LVS | clean | slice passes, top passes every item but wells, which names 2,280 n-wells inside the slice copies (a `tool:` row) | open at the top | run 22, 6918f80 |
-| die area | at most 122,254 um2 top, 9,070 um2 slice | 122,253.6 um2 (549.504 by 222.48 um), 9,069.9 um2 (58.32 by 155.52 um) | yes | run 22's reports, goal added in 87bc9bd |
-| channels between slices | at most 12 um | 10.80 um | yes | `make slice-fit`, run 22 |
-| placed instances | about 199,000 (an estimate) | 237,347 (+19.3%), the top 49,475 and each slice 23,484 | estimate only | `make counts`, run 22 |
-| SLVT share | at most 25% of instances | 0.26% (608 of 237,347) | yes | `make slvt-share`, run 22 |
-| scan | full scan, every chain shifts | all 18 chains of the top with the slices' final netlists, and the slice's own two | yes | `make scan-top`, `make scan-slice`, run 22 |
-| four-state reset check | no unknown control output after reset | passes | yes | `make xcheck`, run 22 |
-| flat timing across the hierarchy | no negative slack in every mode at SS and FF | all six runs pass, func and bist setup +11.2 ps at SS and hold +2.8 ps at FF. Before d6430de two of six failed (hold -4.0 ps at FF on ports into the slices) | yes | `make flat-timing` at d6430de on run 22's databases |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | yes | slice-eco-5, run 22, 6918f80 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 27 checks passing and LVS wells (`tool:`) open. Levels and record failed because the slice's new run had not ended, and passed with power and IR in a second run of those checks, which renewed the record | no | top-final-22, run 22, 6918f80 |
-| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | from an empty `build/`, every step in one piece with 17 of 20 steps passing, slice SIGNOFF PASS, top SIGNOFF FAIL (25 pass). The last ECO stage has run only on run 20's kept route (runs 21 and 22) | no | run 20, 80dce38 |
+| wave32 rate, conflict-free | at least 1000 per kcycle | 1000 | yes | top-final-24L, ffe20e0 |
+| wave64 rate, power-virus run | at least 500 per kcycle | 500 | yes | top-final-24L, ffe20e0 |
+| operand latency, no conflict or pending row | at most 8 cycles | 7 | yes | top-final-24L, ffe20e0 |
+| line and branch coverage | at least 90% | top 98.8% and 97.6%, slice 100% and 100% | yes | top-final-24L and run 25 |
+| mutants caught, all and control | at least 85% and 70% | top 90% and 90%, slice 90% and 75% | yes | top-final-24L and run 25 |
+| slice setup and hold, every mode at SS, TT and FF | no negative slack | setup +12.1 ps at SS, +159.8 ps at TT, +204.5 ps at FF, hold +2.88 ps at FF, +15.2 ps at TT, +33.4 ps at SS | yes | slice-eco-7, run 25, c2d3dfc |
+| top setup and hold, every mode at SS, TT and FF | no negative slack | setup -9.5 ps at SS (3 memory return endpoints, `mem_wr_mask[1]` into the first write slot), +51.2 ps at TT, +91.4 ps at FF; hold +3.1 ps at FF, +8.5 ps at TT, +12.9 ps at SS | no, setup at SS | top-final-24L, ffe20e0 |
+| slew and capacitance, every mode and corner | at most 320 ps and 23.04 fF | met at both levels (sign-off's electrical group: top 19 of 19, slice 20 of 20 items). Top-final-24 before the last repair: 4 pins over at SS, worst 0.4678 ns | yes | top-final-24L, slice-eco-7 |
+| clock pin slew at TT | at most 60 ps | top 48.1 ps, slice 27.9 ps | yes | top-final-24L, slice-eco-7 |
+| port skew of `core_clk` port registers | at most 50 ps | top 54.8 ps at SS and 52.0 ps at TT on one register (`u_write_arb.alu_mask[15]`, 1 of 2,527 port registers), within at FF; slice 19.1 ps at SS. The port reference is 563.5 ps at SS, 425.0 ps at TT and 346.0 ps at FF | no, at the top | top-final-24L, port reference by `make port-reference` at 3ce8e94 |
+| clock insertion and skew, whole `core_clk` domain, no derate | at most 600 ps and 100 ps | 629.6 ps and 137.6 ps at SS, 485.9 and 106.1 ps at TT, 402.5 and 88.2 ps at FF (run 22, the tree builder's trunk: 672.2 and 127.3 ps at SS) | no, at SS and TT | `make clock-domain` on top-final-24L |
+| clock insertion and skew, slice alone | 250 ps and 60 ps (the plan's share) | 343.8 ps and 69.0 ps at SS | no | `make clock-domain` on top-final-24L |
+| IR drop, slice, power-virus run | at most 0.8% (1.0% at 1.25 times the power) | 0.17% (1.19 mV), with the local M5 straps beside the macro columns (run 22: 1.87 mV) | yes | slice-eco-7, run 25, c2d3dfc |
+| IR drop, top, power-virus run | at most 1.6% (2.0% at 1.25 times the power) | 0.831% on VDD (5.82 mV), 0.874% on VSS (6.12 mV), with the M7 stitches above the middle slices (run 22: 9.53 and 5.13 mV), from a second run of power and IR once the slice's own run had ended | yes | top-final-24L, ffe20e0 |
+| IR drop, both levels added, at 1.25 times the power | at most 3% per rail | 1.23% on VDD, 1.31% on VSS (run 22: 2.04% and 1.25%) | yes | the two rows above, added and scaled |
+| power, power-virus run | no limit (300 mW estimated in the plan) | 248.13 mW, each slice 27.04 mW with 17.25 mW in its macros | no target | top-final-24L, ffe20e0 |
+| DRC and routing | clean | slice clean in 36 of 96 windows, routing passes at both levels; top fails on 352 bends on each of M5 and M6 under the M7 stitches (fixed in the script at 526c7e5, not rebuilt), in the 253 of 1,265 windows that the deck drew | no, at the top | top-final-24L, slice-eco-7 |
+| LVS | clean | slice passes; top passes every item but wells, which names 2,272 n-wells inside the slice copies (a `tool:` row, tried again on top-final-24) | open at the top | top-final-24L, slice-eco-7 |
+| die area | at most 122,254 um2 top, 9,070 um2 slice | 122,253.6 um2 (549.504 by 222.48 um), 9,069.9 um2 (58.32 by 155.52 um) | yes | top-final-24L, slice-eco-7 |
+| channels between slices | at most 12 um | 10.80 um | yes | `make slice-fit` on top-final-24L |
+| placed instances | about 199,000 (an estimate) | 236,919 (+19.1%), the top 49,383 and each slice 23,442 | estimate only | `make counts` on top-final-24L |
+| SLVT share | at most 25% of instances | 0.40% (943 of 236,919) | yes | `make slvt-share` on top-final-24L |
+| scan | full scan, every chain shifts | all 18 chains of the top with the slices' final netlists, and the slice's own two | yes | `make scan-top` on top-final-24L, `make scan-slice` in run 25 |
+| four-state reset check | no unknown control output after reset | passes | yes | `make xcheck` in runs 24 and 25 |
+| flat timing across the hierarchy | no negative slack in every mode at SS and FF | shift passes at SS and FF, func and bist pass at FF (hold +2.9 ps) and fail at SS (setup -9.5 ps, the memory return path above) | no | `make flat-timing` on top-final-24L |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups | yes | slice-eco-7, run 25, c2d3dfc |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 24 groups passing: setup at SS, port skew, DRC, and LVS wells (`tool:`) open; levels and record failed because the slice's sign-off ran beside it, and passed in a second run of power, IR, levels and slack ([runs/run24_25.rst](runs/run24_25.rst)) | no | top-final-24L, ffe20e0 |
+| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | run 24 ended every step (slice failing only on a stale pending row, top SIGNOFF FAIL); run 25 signed off the slice and stopped in the top's timing ECO on GRT-0229 | no | runs 24 and 25, 959a578 and c2d3dfc |
 
 ## Status
 
-The block is **not signed off**. The slice was signed off as built in
-run 22: its whole `signoff` run says SIGNOFF PASS on slice-eco-5, and `make
-signoff` rebuilt it byte for byte from an empty `build/` in run 20. The
-top is routed to a GDS over the eight slice copies. Its last ECO moved
-three clock pins and swapped 608 cells to SLVT on run 20's routed top, and
-top-final-22 passes every check of sign-off except LVS's wells item
-(levels, power, IR and the record in a second run, once the slice's own
-run had ended). The figures above are recorded at commit 3ac095c, except
-where a row names another commit. The flat timing and the port reference
-come from commit d6430de on run 22's databases.
+The block is **not signed off**. The figures above are recorded at the
+commit that adds `runs/run24_25.rst`; the runs and commits are named in
+each row.
+
+The slice is signed off as built from an empty `build/` in run 25
+(SIGNOFF PASS, 29 groups). Its ECO after routing now repairs slew as well,
+which run 23's slice had missed on 10 pins.
+
+The top was built from an empty `build/` with the scripted clock trunk
+for the first time (run 24) and finished with the new last repair
+(top-final-24L). Its sign-off fails on:
+
+- setup at SS, -9.5 ps on three memory return endpoints (`mem_wr_mask[1]`
+  into the first write slot). The slot registers are clocked 63 ps before
+  the port reference register, and the last repair's estimate of the new
+  nets read 20 to 25 ps better than their routes.
+- port skew at SS and TT, 54.8 ps and 52.0 ps against 50 ps on one register (`u_write_arb.alu_mask[15]`), whose leaf buffer's stage takes 108.8 ps at SS against about 40 ps for the other leaves of its tree. No stage balances the leaves of one tree after the tree builder.
+- DRC: 352 bends on each of M5 and M6 under the M7 stitches over the
+  middle slices, which copied a strap's vias without its landing patches.
+  `pdn_stitch.tcl` copies the patches from commit 526c7e5 (on run 24's
+  floorplan, 128 of 261 landings had none, and none after it); no top has
+  been built with it.
+- LVS wells, a `tool:` row with its evidence (`make well-taps`), unchanged.
+
+Run 25, from an empty `build/` at the next commit, stopped in the top's
+timing ECO on GRT-0229, a count underflow in the incremental global route.
+From commit 3ce8e94 the timing ECO opens no incremental global route; a
+trial of it on run 25's routed top ran through its repair, the global route and nine iterations of the detailed route (66 violations left, stopped there for memory), where run 25 had stopped; its repair reached only -41.9 ps on its own estimate, so run 25's top was far from closing.
+
+The clock domain misses its 600 ps and 100 ps at SS and TT, and the
+slice's insertion its 250 ps share (`signoff/pending`, with the attempts).
+
+The IR hot spots were cleared with local straps in the slice and M7
+stitches at the top: the slice's worst drop fell from 1.87 to 1.09 mV
+(VDD) and 1.88 to 1.19 mV (VSS), the top's VDD from 9.53 to 5.82 mV, while
+the top's VSS rose from 5.13 to 6.12 mV on the rebuilt band (not traced).
+Both levels together take 1.31% of the specification's 3% at 1.25 times
+the power. The maps before and after are in
+[runs/ir_hot_spots.rst](runs/ir_hot_spots.rst).
+
+Open, each in `signoff/pending` with its figure: the LVS wells `tool:`
+row, the clock domain, and `make signoff` from an empty `build/` at the
+current head, which has not run. Release 1.0 and the hand-off of a
+closing run wait for it. `make handoff` ran on top-final-24L and
+slice-eco-7 (34 files, each read back, the manifest naming run24 at a1537f4 with document edits not yet committed; the bad twin failed on both planted faults). Known weaknesses of the bench, the flow and the
+checks are listed in [doc/verification.rst](doc/verification.rst), where
+each stays until it is fixed.
 
 RTL freeze is declared at commit 9d416ee. A later RTL change needs a
 reason from a report, a review or a failing test, and there has been none.
-
-Closed are the interface specification, the reference model and the
-self-checking testbench, the RTL of both levels with the bench passing
-and its three goals met, coverage and mutants at both levels, and the
-slice's sign-off. At the top, sign-off passes setup, hold, slew, every
-clocks item (24 of 24), DRC, routing, IR drop, power, benches, gate simulation,
-equivalence and mutants. The project's own checks of SLVT share, counts,
-slice fit, scan shift of both levels, four-state reset and flat timing
-pass, and each is seen to fail on a bad input. The IR maps of both levels
-from the power-virus run are in `runs/images`, the top's from
-top-final-22.
-
-Open, each listed in `signoff/pending` with its figure:
-
-- The top's LVS wells item, a `tool:` row. `signoff` reports 2,280 n-wells
-  inside the hardened slices, which it does not check inside. `make
-  well-taps` finds the taps of every named well in the slice's own cell
-  (5 wells, 25 taps), and the slice's own run passes wells and LVS, so
-  both stand in.
-- The whole clock domain's insertion and skew at SS, 672.2 ps and
-  127.3 ps against 600 ps and 100 ps (TT and FF pass), and the slice's
-  insertion of 345.9 ps against its plan share of 250 ps. The breakdown
-  by stage is in [runs/clock_insertion.rst](runs/clock_insertion.rst). A
-  redesigned slice tree cut the routed slice's insertion to 281.9 ps but
-  raised its skew to 91.9 ps and did not finish its timing ECO, so the
-  flow keeps run 22's tree. The top's tree is now a trunk built by script
-  and balanced to the slices' mean sink arrival, which on run 22's placed
-  top estimated 565.9 ps and 71.0 ps at SS at the tree stage
-  ([runs/top_clock_tree.rst](runs/top_clock_tree.rst)); it has not been
-  routed.
-- `make signoff` from an empty `build/` at the current head. Since run 22
-  the flow has changed in ways that move every figure of the top: the
-  top's placement now repeats from run to run (its guide packed cells in
-  an order that followed memory addresses,
-  [runs/top_repeatability.rst](runs/top_repeatability.rst)), both grids
-  have local straps at their IR hot spots
-  ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)), the slice's views carry
-  the clock slew that the top delivers
-  ([runs/slice_views_clock.rst](runs/slice_views_clock.rst)), and every
-  repair stage has stated margins (the plan, timing budgets). None of these
-  has been through a rebuild of the top.
-
-The slice was rebuilt at the new head in run 23 (slice-eco-6,
-[runs/vrf_slice_run23.rst](runs/vrf_slice_run23.rst)). It met setup
-(+12.1 ps at SS) and hold (+2.9 ps at FF) at sign-off but missed slew on
-10 pins at SS (worst 0.4061 ns), which `signoff/pending` lists. The
-slice's ECO after routing now repairs slew as well. On run 23's slice it
-routed clean, and the repaired slice has not yet been signed off. Until a rebuild passes, the slice's
-signed-off figures in the table are run 22's.
-
-Flat timing passes all six runs on run 22's databases once it refers the
-ports to the top's own registers, as the top's sign-off does
-([runs/flat_port_reference.rst](runs/flat_port_reference.rst)). `make
-handoff` writes and reads back the hand-off views of both levels, and was
-run on run 22's databases. Release 1.0 waits for the closing `make
-signoff`. Known weaknesses of the bench, the flow and the checks are
-listed in [doc/verification.rst](doc/verification.rst), where each stays
-until it is fixed.
 
 ## Using the repository
 
@@ -141,8 +124,8 @@ checkout:
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff` on each, and runs the project's own checks with their bad
-inputs, each reported on its own line. It takes several hours on eight
-threads and runs outside CI.
+inputs, each reported on its own line. On a 15-core machine it took about
+three hours (run 24) and runs outside CI.
 
 Other targets:
 
