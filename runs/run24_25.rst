@@ -327,7 +327,7 @@ What these runs decided
 -----------------------
 
 * ``make signoff`` from an empty ``build/`` takes about three hours on
-  this machine, and fits a session with room for a second top.
+  this machine, which leaves room for a second build of the top in a day.
 * The slice's ECO after routing now closes slew; the slice signs off from
   an empty ``build/`` (run 25).
 * The views must follow the trunk: written at the old tree's slew they
