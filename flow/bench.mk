@@ -1,8 +1,8 @@
 # Testbench runs of the project's own, beside the signoff bench
 
 BENCH_RUNS := test=wave32_rate test=virus_workload test=random+seed=1 test=random+seed=2 \
-	test=landing test=bank_pressure test=pending_hold test=core_reset test=reset_pending \
-	test=bist_apb test=bist_fault+ram_fault
+	test=landing test=bank_pressure test=return_bypass test=pending_hold test=core_reset \
+	test=reset_pending test=bist_apb test=bist_fault+ram_fault
 BENCH_SOURCES := rtl/vrf_pkg.sv $(filter-out rtl/vrf_pkg.sv,$(wildcard rtl/*.sv)) \
 	sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv model/vrf_model.sv tb/seginus_vrf_tb.sv
 BENCH_THREADS ?= 2

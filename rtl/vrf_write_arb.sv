@@ -1,8 +1,8 @@
 // Write arbitration for the ALU result and the memory return. Both are registered at the
 // port in cycle W, the ALU write already mapped to its row, and meet in W+1, where the ALU
-// write always takes its bank and the oldest memory return takes its own if the ALU write
-// is elsewhere. Returns that lose wait in a two-deep holding stage and drop the lanes of any
-// later ALU write to their row, so that they never overwrite newer data when they land.
+// write always takes its bank and a memory return takes its own if the ALU write is
+// elsewhere, the oldest first. Returns that lose wait in a two-deep holding stage and drop
+// the lanes of any later ALU write to their row, so that they never overwrite newer data.
 module vrf_write_arb
   import vrf_pkg::*;
 #(
@@ -103,33 +103,45 @@ module vrf_write_arb
   logic                      ready_q;
   logic [1:0]                take_slot;
 
-  // Head arbitration against the ALU write
+  // Arbitration against the ALU write. The younger return goes only when the head loses
+  // its bank, so it is in another bank and can never pass an older return to its row.
   logic                 head_valid;
-  logic [PHYS_BITS-1:0] head_row;
+  logic [1:0]           slot_free;
+  logic [1:0]           granted;
   logic                 grant;
+  logic                 grant_slot;
+  logic [PHYS_BITS-1:0] grant_row;
 
   assign head_valid = slot_valid[head];
-  assign head_row = slot_row[head];
-  assign grant = head_valid
-              && !bist_active
-              && !(alu_live && (alu_row[PHYS_BITS-1 -: 2] == head_row[PHYS_BITS-1 -: 2]));
+
+  for (genvar s = 0; s < 2; s++) begin : g_grant
+    assign slot_free[s] = slot_valid[s]
+                       && !(alu_live && (alu_row[PHYS_BITS-1 -: 2] == slot_row[s][PHYS_BITS-1 -: 2]));
+    assign granted[s] = slot_free[s] && !bist_active && ((head == 1'(s)) || !slot_free[1-s]);
+  end
+  assign grant = |granted;
+  assign grant_slot = granted[1];
+  assign grant_row = slot_row[grant_slot];
 
   // Returns still held in the next cycle
   logic [1:0] slot_stays;
 
-  for (genvar s = 0; s < 2; s++) begin : g_slot_stays
-    assign slot_stays[s] = slot_valid[s] && !(grant && (head == 1'(s)));
-  end
+  assign slot_stays = slot_valid & ~granted;
 
   // The take. mem_wr_valid arrives late from the east edge, so the slot that takes the next
   // return is registered a cycle ahead (take_slot, zero while mem_wr_ready is low) and
-  // mem_wr_valid only gates it. It has no reset term because every register behind it is
-  // either reset or behind a gate that opens in reset.
+  // mem_wr_valid only gates it. With both slots full in two banks one of them is granted
+  // for certain, so take_granted then sends the return to whichever slot that is. Neither
+  // has a reset term because every register behind them is either reset or behind a gate
+  // that opens in reset.
   logic       take;
+  logic       take_granted;
+  logic [1:0] slot_open;
   logic [1:0] slot_take;
 
   assign take = mem_wr_valid && mem_wr_ready;
-  assign slot_take = take_slot & {2{mem_wr_valid}};
+  assign slot_open = take_slot | (granted & {2{take_granted}});
+  assign slot_take = slot_open & {2{mem_wr_valid}};
 
   // Slot for the next return: the head if it is empty, else the other one, and none while
   // both are full or BIST blocks returns
@@ -143,14 +155,33 @@ module vrf_write_arb
     return tail ? 2'b10 : 2'b01;
   endfunction
 
-  // Next take for either value of mem_wr_valid
-  logic       head_next;
-  logic [1:0] open_idle;
-  logic [1:0] open_taken;
+  // Next take for either value of mem_wr_valid. Two returns in different banks can't both
+  // lose to one ALU write, so with both slots full the port stays ready unless they share
+  // a bank. The bank of a return taken now comes from the port.
+  logic             head_next;
+  logic [1:0]       open_idle;
+  logic [1:0]       open_taken;
+  logic [1:0]       bank_stays;
+  logic [1:0]       bank_taken;
+  logic             split_idle;
+  logic             split_taken;
+  // only the bank of the port's row is needed here
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PHYS_BITS-1:0] port_row;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign head_next = head ^ grant;
+  assign head_next = head ^ granted[head];
   assign open_idle = open_slot(slot_stays, head_next, bist_mem_block);
-  assign open_taken = open_slot(slot_stays | take_slot, head_next, bist_mem_block);
+  assign open_taken = open_slot(slot_stays | slot_open, head_next, bist_mem_block);
+
+  assign port_row = phys_row(mem_wr_wave64, mem_wr_half, mem_wr_reg);
+  assign bank_stays = slot_stays[0] ? slot_row[0][PHYS_BITS-1 -: 2] : slot_row[1][PHYS_BITS-1 -: 2];
+  assign bank_taken = port_row[PHYS_BITS-1 -: 2];
+  assign split_idle = (&slot_stays)
+                   && (slot_row[0][PHYS_BITS-1 -: 2] != slot_row[1][PHYS_BITS-1 -: 2])
+                   && !bist_mem_block;
+  assign split_taken = (|slot_open) ? (^slot_stays) && (bank_stays != bank_taken) && !bist_mem_block
+                                     : split_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,16 +190,19 @@ module vrf_write_arb
       head <= 1'b0;
       ready_q <= 1'b1;
       take_slot <= 2'b01;
+      take_granted <= 1'b0;
     end else begin
       slot_valid <= slot_stays | slot_take;
       slot_new <= slot_take;
       head <= head_next;
       if (mem_wr_valid) begin
-        ready_q <= |open_taken;
+        ready_q <= |open_taken || split_taken;
         take_slot <= open_taken;
+        take_granted <= split_taken;
       end else begin
-        ready_q <= |open_idle;
+        ready_q <= |open_idle || split_idle;
         take_slot <= open_idle;
+        take_granted <= split_idle;
       end
     end
   end
@@ -201,7 +235,7 @@ module vrf_write_arb
     // loads fields that nothing reads, since the slot stays empty.
     vrf_clock_gate u_gate (
       .clk     (clk),
-      .en      (take_slot[s] || !rst_n),
+      .en      (slot_open[s] || !rst_n),
       .test_en (test_mode),
       .gclk    (slot_clk)
     );
@@ -224,9 +258,9 @@ module vrf_write_arb
 
     assign kill_late = alu_mask_late & {LANES{hit_late}};
 
-    // Cleared while the slot is empty, so it is zero when a return is loaded
+    // Cleared once the slot's return leaves, so it is zero when the next one is loaded
     always_ff @(posedge clk) begin
-      if (!slot_valid[s]) begin
+      if (!slot_stays[s]) begin
         kill <= '0;
       end else begin
         kill <= kill | kill_late;
@@ -250,8 +284,8 @@ module vrf_write_arb
   );
 
   always_ff @(posedge bus_clk) begin
-    mem_bus_data <= slot_data[head];
-    mem_bus_mask <= slot_mask[head];
+    mem_bus_data <= slot_data[grant_slot];
+    mem_bus_mask <= slot_mask[grant_slot];
   end
 
   // Write command
@@ -261,10 +295,10 @@ module vrf_write_arb
     logic mem_here;
 
     assign alu_here = alu_live && (alu_row[PHYS_BITS-1 -: 2] == 2'(b));
-    assign mem_here = grant && (head_row[PHYS_BITS-1 -: 2] == 2'(b));
+    assign mem_here = grant && (grant_row[PHYS_BITS-1 -: 2] == 2'(b));
     assign wr_en[b] = alu_here || mem_here;
     assign wr_mem[b] = mem_here;
-    assign wr_row[b*BANK_ADDR_BITS +: BANK_ADDR_BITS] = mem_here ? head_row[BANK_ADDR_BITS-1:0]
+    assign wr_row[b*BANK_ADDR_BITS +: BANK_ADDR_BITS] = mem_here ? grant_row[BANK_ADDR_BITS-1:0]
                                                                  : alu_row[BANK_ADDR_BITS-1:0];
 
   end
@@ -293,7 +327,7 @@ module vrf_write_arb
     assign arb_clear[q] = (clear_valid[0] && (clear_row[0] == arb_row[q]))
                        || (clear_valid[1] && (clear_row[1] == arb_row[q]));
     assign arb_cap_alu[q] = alu_hit;
-    assign arb_cap_mem[q] = grant && slot_hit[head];
+    assign arb_cap_mem[q] = grant && slot_hit[grant_slot];
 
   end
 
@@ -310,7 +344,7 @@ module vrf_write_arb
     assign ent_clear[q] = (clear_valid[0] && (clear_row[0] == ent_row[q]))
                        || (clear_valid[1] && (clear_row[1] == ent_row[q]));
     assign ent_cap_alu[q] = alu_hit;
-    assign ent_cap_mem[q] = grant && slot_row_hit[head];
+    assign ent_cap_mem[q] = grant && slot_row_hit[grant_slot];
 
   end
 
@@ -320,7 +354,7 @@ module vrf_write_arb
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_count <= '0;
-    end else if (!head_valid || grant) begin
+    end else if (!head_valid || granted[head]) begin
       wait_count <= '0;
     end else if (!wait_count[4]) begin
       wait_count <= wait_count + 5'd1;
@@ -330,7 +364,8 @@ module vrf_write_arb
   assign mem_hold = wait_count[4];
   assign write_idle = !(|slot_valid);
 
-  // Holding stage never overflows
+  // Holding stage never overflows, and a take into the granted slot always finds one
   slot_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(take && (&slot_valid) && !grant));
+  split_granted: assert property (@(posedge clk) disable iff (!rst_n) !(take_granted && !grant));
 
 endmodule

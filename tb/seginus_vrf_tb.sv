@@ -1470,6 +1470,120 @@ module seginus_vrf_tb;
     read_back();
   endtask
 
+  // Returns to banks 1 to 3 behind a return held in bank 0, each row read in the next cycle.
+  // Only the bank 0 return is ever held, so every other return is taken when offered and lands
+  // at the third edge after its take, and no read meets a pending row.
+  int bypass_ready_low;
+  int bypass_late_takes;
+  int bypass_late_reads;
+  int bypass_worst_latency;
+
+  task automatic bypass_case(int number);
+    bit [8:0] held_row;
+    bit [8:0] rows [8];
+    bit [15:0] readers [8];
+    longint taken [9];
+    int takes;
+    int low_cycles;
+    longint first_low;
+    longint start;
+
+    wait_idle(1000);
+    start = cycle + 4;
+
+    // Bank 0: the return, and ALU writes landing there from its landing edge on
+    held_row = make_row(2'd0, 7'(pick(1, 127)));
+    for (int i = 0; i < 15; i++) begin
+      bit [8:0] row;
+      row = make_row(2'd0, 7'(pick(1, 127)));
+      if (row == held_row) row = make_row(2'd0, 7'(0));
+      queue_init(PORT_ALU, row, chance(70) ? '1 : partial_mask(), start + i);
+    end
+    queue_init(PORT_MEM, held_row, policy_mask(), start);
+
+    // Returns to banks 1 to 3 on distinct rows, each read alone in the next cycle
+    for (int k = 0; k < 8; k++) begin
+      bit fresh;
+      do begin
+        rows[k] = make_row(2'(pick(1, 3)), 7'(pick(0, 127)));
+        fresh = 1'b1;
+        for (int j = 0; j < k; j++) begin
+          if (rows[j] == rows[k]) fresh = 1'b0;
+        end
+      end while (!fresh);
+      queue_init(PORT_MEM, rows[k], policy_mask(), start + 1 + k);
+      readers[k] = push_op(1'b0, 3'b001, 1'b0, PORT_ALU, wave32_name(rows[k]), 9'd0, 9'd0, 9'd0, start + 2 + k);
+    end
+
+    // Ready and takes, from the first take until every return is in
+    wait_until(start);
+    takes = 0;
+    low_cycles = 0;
+    first_low = -1;
+    while (cycle <= start + 20 || takes < 9) begin
+      step(1);
+      if (!s_mem_ready) begin
+        if (first_low < 0) first_low = cycle - 1;
+        low_cycles++;
+      end
+      if (mem_take_last == cycle - 1 && takes < 9) begin
+        taken[takes] = cycle - 1;
+        takes++;
+      end
+      if (cycle > start + 200) begin
+        abort_run($sformatf("case %0d: only %0d of 9 returns taken in 200 cycles", number, takes));
+      end
+    end
+    bypass_ready_low += low_cycles;
+    check(low_cycles == 0,
+          $sformatf("case %0d: mem_wr_ready low in %0d cycles from cycle %0d with only the bank 0 return held",
+                    number, low_cycles, first_low));
+    check(taken[0] == start, $sformatf("case %0d: bank 0 return offered in cycle %0d taken in cycle %0d", number,
+                                       start, taken[0]));
+    for (int k = 0; k < 8; k++) begin
+      if (taken[k + 1] != start + 1 + k) begin
+        bypass_late_takes++;
+        check(1'b0, $sformatf("case %0d: return to bank %0d row %0d offered in cycle %0d taken in cycle %0d",
+                              number, row_bank(rows[k]), rows[k] & 9'h7f, start + 1 + k, taken[k + 1]));
+      end
+    end
+
+    // Each read in cycle 6, since its row's return lands at the third edge after its take
+    wait_tag(delivery_of_tag, readers[7], 300);
+    for (int k = 0; k < 8; k++) begin
+      longint latency;
+      latency = delivery_of_tag[readers[k]] - take_of_tag[readers[k]];
+      if (latency > bypass_worst_latency) bypass_worst_latency = int'(latency);
+      check(take_of_tag[readers[k]] == start + 2 + k,
+            $sformatf("case %0d: read of bank %0d row %0d offered in cycle %0d taken in cycle %0d", number,
+                      row_bank(rows[k]), rows[k] & 9'h7f, start + 2 + k, take_of_tag[readers[k]]));
+      if (latency != LATENCY_PASS) begin
+        bypass_late_reads++;
+        check(1'b0, $sformatf("case %0d: read of bank %0d row %0d taken in cycle %0d (its return taken in cycle %0d) delivered in cycle %0d, due in cycle %0d",
+                              number, row_bank(rows[k]), rows[k] & 9'h7f, take_of_tag[readers[k]], taken[k + 1],
+                              latency, LATENCY_PASS));
+      end
+    end
+  endtask
+
+  task automatic run_return_bypass();
+    init_all_rows();
+    mask_full_pct = 60;
+    mask_zero_pct = 5;
+    alias_pct = 30;
+    bypass_ready_low = 0;
+    bypass_late_takes = 0;
+    bypass_late_reads = 0;
+    bypass_worst_latency = 0;
+    for (int number = 0; number < 30; number++) begin
+      bypass_case(number);
+    end
+    wait_idle(1000);
+    $display("NOTE 30 cases: mem_wr_ready low %0d cycles, %0d of 240 returns taken late, %0d of 240 reads late, largest read latency %0d",
+             bypass_ready_low, bypass_late_takes, bypass_late_reads, bypass_worst_latency);
+    read_back();
+  endtask
+
   // ALU writes and memory returns meeting in bank 1
   task automatic run_bank_pressure();
     init_all_rows();
@@ -2069,6 +2183,7 @@ module seginus_vrf_tb;
       "random": run_random();
       "landing": run_landing();
       "bank_pressure": run_bank_pressure();
+      "return_bypass": run_return_bypass();
       "pending_hold": run_pending_hold();
       "core_reset": run_core_reset();
       "reset_pending": run_reset_pending();
