@@ -50,6 +50,8 @@ module vrf_apb_regs (
 
   // Reset states across the domains. These synchronizers sit on internal resets, so their
   // test bypass is off and scan reaches them through the reset ports instead.
+  logic core_up_async;
+  logic apb_up_async;
   logic core_up_apb;
   logic apb_up_core;
 
@@ -57,15 +59,26 @@ module vrf_apb_regs (
     .clk       (pclk),
     .rst_n_in  (core_rst_n),
     .test_mode (1'b0),
-    .rst_n_out (core_up_apb)
+    .rst_n_out (core_up_async)
   );
 
   vrf_reset_sync u_apb_reset_core (
     .clk       (clk),
     .rst_n_in  (apb_rst_n),
     .test_mode (1'b0),
-    .rst_n_out (apb_up_core)
+    .rst_n_out (apb_up_async)
   );
+
+  // The synchronizers clear asynchronously, so each state passes one flop of the reading
+  // clock before any logic uses it. Read directly, a clear could be seen differently by
+  // the flops that it reaches.
+  always_ff @(posedge pclk) begin
+    core_up_apb <= core_up_async;
+  end
+
+  always_ff @(posedge clk) begin
+    apb_up_core <= apb_up_async;
+  end
 
   // APB side
   logic        request;
