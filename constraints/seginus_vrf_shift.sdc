@@ -1,5 +1,4 @@
 # Scan shift mode
 # Shift holds test_mode high, which opens every clock gate and takes the resets from the pins.
+# scan_en stays free, so that its own paths are timed with shift and capture alike.
 set_case_analysis 1 [get_ports test_mode]
-# Shift holds scan_en high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]

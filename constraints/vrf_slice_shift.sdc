@@ -6,9 +6,9 @@ create_clock -name core_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Shift holds every clock gate open and selects the scan input of every register.
+# Shift holds every clock gate open. scan_en stays free, so that its own paths are timed
+# with shift and capture alike.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Outside world
 if {![info exists abstract_view]} {

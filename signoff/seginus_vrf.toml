@@ -56,7 +56,8 @@ reason = "each reset is asserted asynchronously at its pin and released through 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.stage*", "u_apb_reset.stage*"]
-reason = "each domain's synchronized reset clears the other domain's reset synchronizer, which releases it two edges later"
+stages = 3
+reason = "each domain's synchronized reset clears the other domain's reset synchronizer, which releases it two edges later; its state then passes one more flop of the reading clock (u_apb_regs.core_up_apb on pclk, u_apb_regs.apb_up_core on clk) before any logic reads it"
 
 # APB to core handshake
 [[crossing]]
@@ -99,6 +100,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and the chains are stitched after global placement"
 
-# Power: the power-virus run; the bump feed points are in the included file
+# Power: the power-virus run's window of back-to-back operations; the bump feed points
+# are in the included file
 [power]
 workload = "test=virus_workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

@@ -64,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into two chains after global placement"
+
+# Power: the power-virus run's window of back-to-back operations
+[power]
+workload = "test=virus_workload"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
