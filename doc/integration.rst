@@ -36,10 +36,11 @@ and its result. Writes to rows that are not pending are legal at any time,
 and that is how rows are initialized.
 
 The ALU port has no ready. Its writes are taken at every edge with
-``alu_wr_valid`` high, except in reset and during a BIST run, when they are
-dropped. The memory return uses ``mem_wr_valid`` and ``mem_wr_ready``, and
-the block holds up to two returns that lose their bank to the ALU. A return
-held for 16 cycles stops new passes until it lands.
+``alu_wr_valid`` high, except that they are dropped during reset, at the
+two ``clk`` edges after ``rst_n`` rises and during a BIST test (below). The
+memory return uses ``mem_wr_valid`` and ``mem_wr_ready``, and the block
+holds up to two returns that lose their bank to the ALU. A return held for
+16 cycles stops new passes until it lands.
 
 The ALU and the load path must discard every result still outstanding
 before they release ``rst_n``. The block counts any later write as either
@@ -157,9 +158,10 @@ Memory BIST is started over APB by writing 1 to ``START`` in
 waits for every pending result and then runs March C- on all 64 macros at
 the core clock. Software polls ``BIST_STATUS`` for ``DONE`` and reads the
 fail bit of each macro from ``BIST_FAIL0`` and ``BIST_FAIL1``. After a run
-every row is undefined, so the register file must be initialized again. An
-ALU write that arrives during a run is dropped and sets ``ALU_DROP`` in
-``ERROR``.
+every row is undefined, so the register file must be initialized again.
+ALU writes are taken during the drain, so the results still due can land.
+An ALU write offered while ``RUNNING`` is high in ``BIST_STATUS`` is
+dropped and sets ``ALU_DROP`` in ``ERROR``.
 
 Power and IR drop
 -----------------

@@ -100,7 +100,7 @@ every lane mask enables lane ``l``.
    * - ``alu_wr_valid``
      - in
      - 1
-     - ALU write offered, taken at every edge at which it is high
+     - ALU write offered (no ready)
    * - ``alu_wr_wave64``, ``alu_wr_half``
      - in
      - 1 each
@@ -254,9 +254,12 @@ until the first delivery.
 Latency is counted from the cycle in which the operation is taken (cycle 0)
 to the cycle in which ``opnd_valid`` is high. A pass that meets no bank
 conflict and no pending row is delivered in cycle 6, or cycle 7 for a
-wave64 high pass, and the limit of the specification is 8. A wave32
-operation can be taken every cycle and a wave64 operation every second
-cycle while no conflict or pending row occurs. A row counts as pending for
+wave64 high pass, and the limit of the specification is 8. A destination
+row still counts as pending in the cycle after its result is taken, so an
+operation taken in the same cycle as that result, whose first pass names
+the row as destination, is delivered a cycle later. A wave32 operation can
+be taken every cycle and a wave64 operation every second cycle while no
+conflict or pending row occurs. A row counts as pending for
 these figures while it waits for a result, and also while a memory return
 to it is held, because that write has been taken but has not landed.
 
@@ -274,20 +277,25 @@ Writes
 ------
 
 The ALU write is taken at every edge at which ``alu_wr_valid`` is high,
-outside reset and outside a BIST run. A memory return is taken at every
+except around a core reset and during a BIST test, where it is dropped as
+given under Resets and Memory BIST. A memory return is taken at every
 edge at which ``mem_wr_valid`` and ``mem_wr_ready`` are both high.
-``mem_wr_ready`` comes from a register and is high while at most one return
-is held. The data of lane ``l`` is written only where mask bit ``l`` is 1.
+``mem_wr_ready`` comes from a register. It is low while two returns wait
+for the same bank, which happens when a return is taken into the bank of a
+held return, and high otherwise. A return waits from the edge at which it
+is taken until it lands. The data of lane ``l`` is written only where mask bit ``l`` is 1.
 A write with an all-zero mask changes no data but is still a write for the
 hazard rules.
 
 A write taken in cycle W lands in the row at the edge that ends cycle W+3.
 An ALU write always lands then. A memory return lands then unless the ALU
 write that lands at the same edge is in the same bank, and the return is
-then held and lands at a later edge. The block holds up to two returns,
-oldest first.
+then held and lands at a later edge. The block holds up to two returns.
+A return to a free bank lands at its own W+3 even while a return to
+another bank is held, and two returns to one bank land oldest first.
 
-A held return waits only while ALU writes keep landing in its bank. Once a
+A held return waits only while ALU writes, or an older return to its bank,
+keep landing in its bank. Once a
 return has been held for 16 cycles, no new pass is sequenced until it
 lands, so ALU results stop after the passes already delivered. ALU
 initialization writes are not limited by that rule, so they must not land
@@ -306,13 +314,14 @@ Pending rows and operand values
 
 A pass with a destination makes its destination row pending. The first
 write to that row taken after the pass has been delivered is its result and
-ends the pending state. The result must come from the port that
-``opnd_dst_port`` names and must be a single write, even with an all-zero
-mask. The block never looks at which port brings the result, and a second
-write is an initialization write as below.
+ends the pending state, a cycle later for a pass that names the row as
+destination. The result must come from the port that ``opnd_dst_port``
+names and must be a single write, even with an all-zero mask. The block
+never looks at which port brings the result, and a second write is an
+initialization write as below.
 
-A pass whose destination row is pending waits until that row's result has
-been taken. This keeps one outstanding result per row.
+A pass whose destination row is pending waits until the pending state
+ends. This keeps one outstanding result per row.
 
 A source value is the row's content after every write taken in or before
 the cycle in which the operation was taken. Where that source row is
@@ -358,7 +367,8 @@ every delivered destination.
    * - Two writes to one row from the same port
      - Taken in different cycles, so the later one wins, lane by lane.
    * - Destination row pending
-     - The pass waits in the sequence stage until the result is taken.
+     - The pass waits in the sequence stage through the cycle after the one
+       in which the result is taken.
    * - Source row pending
      - The pass is taken, reads the other sources, and waits in a collector
        entry for the result.
@@ -377,10 +387,11 @@ Resets
 While ``rst_n`` is low, the core domain is in reset. ``iss_ready``,
 ``mem_wr_ready`` and ``opnd_valid`` fall as soon as ``rst_n`` falls,
 between edges too, so that no transfer is taken and none is delivered.
-ALU writes offered during reset are dropped. A reset of the core domain
-clears the scoreboard, the collector entries, the held returns and every
-pass and write in flight. Row contents are kept only where no write was
-in flight. The first operation or write can be taken at the first edge
+ALU writes offered during reset and at the two ``clk`` edges after
+``rst_n`` rises are dropped. A reset of the core domain clears the
+scoreboard, the collector entries, the held returns and every pass and
+write in flight. Row contents are kept only where no write was in flight.
+The first operation or write can be taken at the first edge
 after ``iss_ready`` or ``mem_wr_ready`` rises again, which is two ``clk``
 edges after ``rst_n`` rises.
 
@@ -391,15 +402,17 @@ any row as either an initialization or the result of a new operation.
 
 While ``presetn`` is low, the APB domain is in reset and ``apb_pready``
 is low. A reset of the APB domain alone leaves the core domain running,
-with traffic at the core ports unaffected. Either reset clears both halves
-of the handshake that carries APB accesses into the core domain.
+with traffic at the core ports unaffected. A write to a core register that
+``presetn`` catches in its access phase may or may not take effect, and one
+caught in its setup phase has none.
 
 Registers
 ---------
 
 The APB port has 4 KB of address space. Reads of unused bits return zero.
 An access to an address not in the table completes with ``apb_pslverr``
-high and has no effect. Accesses to APB-domain registers complete in the
+high and has no effect. A write to a read-only register completes without
+error and has no effect. Accesses to APB-domain registers complete in the
 second cycle of the access phase. Accesses to core-domain registers pass
 through a synchronizing handshake and complete a few ``clk`` and ``pclk``
 cycles later.
@@ -446,7 +459,8 @@ cycles later.
      - ``ERROR``
      - core
      - W1C
-     - bit 0 ``ALU_DROP``, set when an ALU write arrives during a BIST run
+     - bit 0 ``ALU_DROP``, set when an ALU write is dropped because
+       ``RUNNING`` is high
 
 Macro ``m`` is slice ``m / 8``, bank ``(m % 8) / 2``, and lanes 0 and 1 of
 the slice for an even ``m``, lanes 2 and 3 for an odd one. All core-domain
@@ -454,15 +468,18 @@ registers reset to zero with ``rst_n``.
 
 An access to a core-domain register that is in flight when ``rst_n`` is
 asserted, or that starts while the core domain is in reset, completes with
-``apb_pslverr`` high and has no effect. The core acts only on requests
-that arrive after its own reset has ended.
+``apb_pslverr`` high and has no effect. Seen from the APB side, the core
+domain leaves reset at the third ``pclk`` edge after its own reset ends,
+which is two ``clk`` edges after ``rst_n`` rises. The core acts only on
+requests that arrive after its own reset has ended.
 
 Memory BIST
 -----------
 
-Writing ``START`` begins a run. It is ignored while a run is draining or
-running. The block first drains. ``iss_ready`` falls, and passes already
-taken are delivered. ``mem_wr_ready`` stays high until every pending row
+Writing ``START`` begins a run and clears ``DONE``, ``FAIL`` and the fail
+bits. It is ignored while a run is draining or running. The block first
+drains. ``iss_ready`` falls, passes already taken are delivered, and ALU
+writes are still taken. ``mem_wr_ready`` stays high until every pending row
 has its result, and then falls. Once every held return and write in flight
 has landed, the test runs. ``DRAINING`` is high during the drain, and
 ``RUNNING`` during the test.
@@ -472,22 +489,23 @@ core clock, with all-zeros and all-ones data. Each slice compares the data
 of its own macros, and a macro that returns a wrong bit at any read sets
 its fail bit. At the end ``DONE`` rises, ``FAIL`` is the OR of the fail
 bits, ``iss_ready`` and ``mem_wr_ready`` rise again, the scoreboard and
-collectors are empty, and every row's content is undefined. ``DONE`` and
-the fail bits are cleared when the next run starts. ALU writes that arrive
-during a run are dropped and set ``ALU_DROP``.
+collectors are empty, and every row's content is undefined. ALU writes
+offered from the edge at which ``RUNNING`` rises to the last edge before it
+falls are dropped and set ``ALU_DROP``.
 
 The March C- reads or writes every row ten times at one command a cycle,
-so the test takes 1,280 cycles of commands, with a few more before them to
-clear the fail bits and after them to collect the last read's result. A
-run that finds nothing pending and nothing in flight always takes the same
-time. ``iss_ready`` is low for 1,298 cycles, and ``mem_wr_ready`` for the
-last 1,296 of them.
+so the test takes 1,280 cycles of commands, with a few more before them, in
+which the slices clear their own fail bits, and after them to collect the
+last read's result. A run that finds nothing pending and nothing in flight
+always takes the same time. ``iss_ready`` is low for 1,298 cycles, and
+``mem_wr_ready`` for the last 1,296 of them.
 
 Test modes
 ----------
 
 In scan shift, ``test_mode`` and ``scan_en`` are high and both clocks run
-at 100 MHz. Every register except the reset synchronizers is on a chain,
+at 100 MHz. ``scan_en`` falls for the capture cycles, with ``test_mode``
+still high. Every register except the reset synchronizers is on a chain,
 and chains never mix the two clocks. Every clock gate is open while
 ``test_mode`` is high.
 

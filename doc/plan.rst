@@ -131,8 +131,9 @@ arbitrates the memory return against the ALU write and decides whether the
 write is a pending row's result. The command crosses to the slices in W+2,
 and the row is written at the end of W+3. The ALU port has no ready, and
 the ALU write always takes its bank. A memory return that loses its bank waits
-in a two-deep holding stage, and ``mem_wr_ready`` comes from a flop that is
-high while at most one return is held. A return held for 16 cycles stops
+in a two-deep holding stage, and a return to a free bank can pass one that
+is held. ``mem_wr_ready`` comes from a flop that is low only while two
+returns wait for the same bank. A return held for 16 cycles stops
 the sequence stage until it lands, so that a steady ALU stream cannot
 starve it.
 
@@ -175,7 +176,10 @@ flops reset synchronously, because ASAP7 scan flops have no asynchronous
 reset. To keep a handshake from being taken while the reset is on its way
 to the flops, ``iss_ready``, ``mem_wr_ready``, ``opnd_valid`` and
 ``apb_pready`` are gated with their own domain's synchronizer output, and
-every clock gate is held open in reset. The top passes ``rst_n`` to the
+every clock gate is held open in reset. Each domain also needs the other's
+reset state, to clear its half of the APB handshake. It takes that state
+from a reset synchronizer on its own clock and then one more flop, because
+the synchronizer clears asynchronously and several flops read the state. The top passes ``rst_n`` to the
 slices as a registered synchronous reset.
 
 .. list-table::
@@ -191,7 +195,7 @@ slices as a registered synchronous reset.
      - ``clk`` 1.0 GHz, ``pclk`` 100 MHz
    * - ``shift``
      - 1
-     - 1
+     - switches, timed
      - both 100 MHz
    * - ``bist``
      - 0
@@ -498,13 +502,13 @@ register's setup or clock-to-output need, and leave the rest of the
      - Output delay
      - Left inside the slice
    * - commands, ``rst_n``, ``mem_wr_data``, ``mem_wr_mask``, BIST inputs
-     - 700 ps
+     - 650 ps
      -
-     - 270 ps
+     - 320 ps
    * - ``bist_fail``
      -
-     - 700 ps
-     - 270 ps
+     - 650 ps
+     - 320 ps
    * - ``alu_wr_data``, ``alu_wr_mask``
      - 500 ps
      -
@@ -520,14 +524,16 @@ register's setup or clock-to-output need, and leave the rest of the
 
 The north budgets come from the distribute stage. The commands leave the
 arbitrate registers at the middle of the band and must reach the farthest
-slice, up to 280 um away, within one cycle. The top's part is a clock to
-output, the fan-out to eight slices and the repeated wire, plus up to 20 ps
-between the top's flops and the slices' mean clock arrival. We give the top
-700 ps for this, which leaves 270 ps in the slice for the pin buffer, hold
-buffers and the boundary register's setup. The memory data uses the same
-budget, but it leaves the memory bus register at the east end and travels
-up to about 520 um to slice 0. It is therefore the longest top path, and is
-checked first in the global-route trial.
+slice, up to 280 um away, within one cycle. At SS the top's part comes to
+about 350 ps: 60 ps of clock to output, about 230 ps of repeated wire at
+0.8 ps/um, the fan-out to eight slices, and 40 ps of skew between the
+top's flops and the slices' mean clock arrival. We give the top 650 ps,
+which keeps 300 ps of margin and leaves 1,000 - 650 - 30 = 320 ps in the
+slice for the pin buffer, hold buffers and the boundary register's setup or
+clock to output. The memory data uses the same budget, but it leaves the
+memory bus register at the east end and travels up to about 520 um to
+slice 0. It is therefore the longest top path, and is checked first in the
+global-route trial.
 
 On the south edge a slice pin is a few microns from the block's own pin.
 The block gives the outside world 400 ps, and we keep 100 ps of the slice
