@@ -167,9 +167,16 @@ Power and IR drop
 -----------------
 
 The supply comes from the chip's bump array at 50 um pitch over the whole
-block, VDD and VSS in a checkerboard, about 22 bumps a rail. The block
-uses M8 and M9 for its own grid and takes each bump on its M9 straps, so
-nothing of the chip's routing may cross it on M8 or M9.
+block, VDD and VSS in a checkerboard. The block must be placed on that
+grid. From the block's lower left corner, the bump centres are at
+x = 24.752 + 50i um and y = 11.24 + 50j um (i from 0 to 10, j from 0 to
+4), with VDD where i + j is even. All 55 pads of 20 um then lie on the die,
+28 VDD and 27 VSS, and the drop is signed off at exactly this alignment.
+The die leaves only 1.24 um beside the pads in y, so the grid must be
+aligned to within 1.2 um. A grid 25 um off in y leaves four rows on the die,
+and the drop has not been analysed for it. The block uses M8 and M9 for
+its own grid and takes each bump on its M9 straps, so nothing of the
+chip's routing may cross it on M8 or M9.
 
 The specification allows 3% static drop per rail at 1.25 times the power
 of the power-virus run. We take 1.0% of it in a slice and 2.0% at the top

@@ -736,7 +736,9 @@ check each level at the run's own power.
      - 3.0%
 
 The supply enters from a 50 um bump array over the whole block, VDD and
-VSS in a checkerboard, about 44 bumps and 22 a rail (20 mA a VDD bump).
+VSS in a checkerboard. The block is placed on the chip's bump grid so that
+11 columns by 5 rows of 20 um pads lie on the die, 28 VDD and 27 VSS
+bumps (about 19 mA a VDD bump at 375 mW).
 Each bump is a source on the M9 straps under a 20 um pad. In a slice, M1
 and M2 rails carry the rows, M5 straps run north to south and M6 straps
 east to west. Over the macros the M5 straps are dense enough to drop onto
