@@ -157,14 +157,14 @@ module vrf_write_arb
 
   // Next take for either value of mem_wr_valid. Two returns in different banks can't both
   // lose to one ALU write, so with both slots full the port stays ready unless they share
-  // a bank. The bank of a return taken now comes from the port.
+  // a bank. Both can only be full after a take, and the bank of a return taken now comes
+  // from the port.
   logic             head_next;
   logic [1:0]       open_idle;
   logic [1:0]       open_taken;
   logic [1:0]       bank_stays;
   logic [1:0]       bank_taken;
-  logic             split_idle;
-  logic             split_taken;
+  logic             split;
   // only the bank of the port's row is needed here
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PHYS_BITS-1:0] port_row;
@@ -177,11 +177,7 @@ module vrf_write_arb
   assign port_row = phys_row(mem_wr_wave64, mem_wr_half, mem_wr_reg);
   assign bank_stays = slot_stays[0] ? slot_row[0][PHYS_BITS-1 -: 2] : slot_row[1][PHYS_BITS-1 -: 2];
   assign bank_taken = port_row[PHYS_BITS-1 -: 2];
-  assign split_idle = (&slot_stays)
-                   && (slot_row[0][PHYS_BITS-1 -: 2] != slot_row[1][PHYS_BITS-1 -: 2])
-                   && !bist_mem_block;
-  assign split_taken = (|slot_open) ? (^slot_stays) && (bank_stays != bank_taken) && !bist_mem_block
-                                     : split_idle;
+  assign split = (|slot_open) && (^slot_stays) && (bank_stays != bank_taken) && !bist_mem_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,13 +192,13 @@ module vrf_write_arb
       slot_new <= slot_take;
       head <= head_next;
       if (mem_wr_valid) begin
-        ready_q <= |open_taken || split_taken;
+        ready_q <= |open_taken || split;
         take_slot <= open_taken;
-        take_granted <= split_taken;
+        take_granted <= split;
       end else begin
-        ready_q <= |open_idle || split_idle;
+        ready_q <= |open_idle;
         take_slot <= open_idle;
-        take_granted <= split_idle;
+        take_granted <= 1'b0;
       end
     end
   end
