@@ -48,6 +48,7 @@
       "+test=random +seed=2",
       "+test=landing",
       "+test=bank_pressure",
+      "+test=return_bypass",
       "+test=pending_hold",
       "+test=core_reset",
       "+test=reset_pending",

@@ -288,14 +288,16 @@ A write with an all-zero mask changes no data but is still a write for the
 hazard rules.
 
 A write taken in cycle W lands in the row at the edge that ends cycle W+3.
-An ALU write always lands then. A memory return lands then unless the ALU
-write that lands at the same edge is in the same bank, and the return is
-then held and lands at a later edge. The block holds up to two returns.
-A return to a free bank lands at its own W+3 even while a return to
-another bank is held, and two returns to one bank land oldest first.
+An ALU write always lands then. At most one memory return lands at an
+edge, the oldest one whose bank the ALU write of that edge leaves free. A
+memory return therefore lands at its own W+3 unless the ALU write that
+lands then is in its bank, or an older held return lands then, and it is
+then held and lands at a later edge. The block holds up to two returns. A
+return to a free bank lands at its own W+3 while a return to another bank
+is held and its bank is taken by the ALU write.
 
-A held return waits only while ALU writes, or an older return to its bank,
-keep landing in its bank. Once a
+A held return waits only while ALU writes keep landing in its bank, or
+while an older return lands. Once a
 return has been held for 16 cycles, no new pass is sequenced until it
 lands, so ALU results stop after the passes already delivered. ALU
 initialization writes are not limited by that rule, so they must not land
@@ -470,7 +472,8 @@ An access to a core-domain register that is in flight when ``rst_n`` is
 asserted, or that starts while the core domain is in reset, completes with
 ``apb_pslverr`` high and has no effect. Seen from the APB side, the core
 domain leaves reset at the third ``pclk`` edge after its own reset ends,
-which is two ``clk`` edges after ``rst_n`` rises. The core acts only on
+which is two ``clk`` edges after ``rst_n`` rises, and an access whose
+access phase begins before that edge completes with ``apb_pslverr`` high. The core acts only on
 requests that arrive after its own reset has ended.
 
 Memory BIST

@@ -12,14 +12,19 @@ The reference model keeps 512 physical rows of 32 lanes and applies writes
 in the order in which they were taken, with the memory return first where
 both ports write in one cycle. It tracks pending rows from the operations
 taken and their results, and it accepts either value on a lane written by a
-racing initialization write, which the interface leaves free. A held
-memory return counts as a pending write to its row, so passes behind one
-are left out of the latency figure.
+racing initialization write, which the interface leaves free. Memory
+returns land as the interface gives: at most one at each edge, the oldest
+that is due (from the edge that ends cycle W+3) and whose bank the ALU
+write of that edge leaves free. Only a return that has missed its
+own landing edge is held. A held return counts as a pending write to its
+row. A pass is therefore left out of the latency figure if a return to one
+of its source rows, taken no later than the pass, is held while the pass
+waits for delivery.
 
 Runs
 ----
 
-Each run is a plusarg set of the bench. All eleven take about seven seconds
+Each run is a plusarg set of the bench. All twelve take about four seconds
 together in Verilator, and ``make bench-entries`` repeats them at 3 and 6
 collector entries.
 
@@ -49,6 +54,12 @@ collector entries.
      - a steady ALU result stream to one bank with returns that must land
        within 48 cycles, and 1,000 cycles of both ports in one bank, every
        return landing once
+   * - ``test=return_bypass``
+     - in 30 cases, a memory return held in bank 0 behind 15 ALU writes to
+       that bank, eight returns to banks 1 to 3 offered in the cycles after
+       it, and each of their rows read alone in the cycle after its return:
+       every return taken when offered, ``mem_wr_ready`` never low, and each
+       read delivered in cycle 6 with the return's data
    * - ``test=pending_hold``
      - one source pending for 1,000 cycles behind back-to-back wave32 and then
        wave64 traffic, ``iss_ready`` falling, nothing passing the waiting pass
@@ -57,7 +68,9 @@ collector entries.
        in flight, an outstanding load discarded, ALU writes dropped in reset,
        an APB access in reset ending with ``apb_pslverr``, transfers in the
        first cycle after release (two returns taken at the first two edges), a
-       shortest reset
+       core register read whose access phase begins one ``pclk`` edge before
+       the APB side sees the core out of reset ending with ``apb_pslverr``
+       and one beginning at that edge reading zero, a shortest reset
    * - ``test=reset_pending``
      - ``rst_n`` asserted while 32 rows, one in every block of 16, wait for
        results from both ports and a pass waits on one of them, then every one
@@ -144,7 +157,7 @@ check (signoff run of bench and gate simulation at commit b643ec9, 22 of
        them see the reset. Where the registers behind a gate have no reset,
        the term only costs a clock edge.
 
-The slice's own sign-off configuration runs the same eleven runs with the
+The slice's own sign-off configuration runs the same twelve runs with the
 slice instances as its design. There, with the ten runs before
 ``test=reset_pending``, coverage of the slice's RTL is 100% of
 lines and branches, and 27 of 30 mutants and 15 of 20 control mutants are

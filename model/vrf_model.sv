@@ -165,8 +165,9 @@ package vrf_model;
     write_record_t recent_writes [$];
 
     // Passes left out of the latency check and figure: those with a later write to a source row
-    // (race_exempt, off) and those behind a held return to a source row (held_exempt, on, since a
-    // held return is a pending write to that row)
+    // (race_exempt, off) and those open while a return to a source row, taken no later than the
+    // pass, is held (held_exempt, on, since the row is then pending). A return still on its way
+    // to its own landing edge exempts nothing.
     bit race_exempt;
     bit held_exempt;
 
@@ -405,11 +406,6 @@ package vrf_model;
             if (row_busy(pass.src_row[k]) || row_recent_result(pass.src_row[k])) begin
               pass.pending = 1'b1;
             end
-            foreach (returns[j]) begin
-              if (returns[j].row == pass.src_row[k]) begin
-                pass.behind_return = 1'b1;
-              end
-            end
           end else begin
             pass.value[k] = '0;
             pass.known[k] = '1;
@@ -494,7 +490,7 @@ package vrf_model;
         if (latency != expected) begin
           string cause;
           cause = "";
-          if (pass.behind_return) cause = {cause, " (a memory return to one of its rows had not landed at the take)"};
+          if (pass.behind_return) cause = {cause, " (a memory return to one of its rows was held)"};
           if (pass.racing) cause = {cause, " (a later write to one of its rows)"};
           fail($sformatf("tag %0h half %0d: latency %0d, a pass with no conflict and no pending row is due in cycle %0d%s",
                          seen.tag, pass.half, latency, expected, cause));
@@ -546,23 +542,52 @@ package vrf_model;
       end
     endfunction
 
+    // A return can land once it is due, when the ALU write landing at this edge is in another
+    // bank and no older return to its bank is still waiting
+    function bit return_free(int index, int landing_bank);
+      if (returns[index].take + 3 > now || int'(returns[index].bank) == landing_bank) begin
+        return 1'b0;
+      end
+      for (int j = 0; j < index; j++) begin
+        if (returns[j].bank == returns[index].bank) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
     // Edge bookkeeping after every transfer of the edge
     function void end_cycle();
       int landing_bank;
+      int landing;
       int held;
       landing_bank = -1;
       if (alu_cycle_taken[(now - 3) % 8] == now - 3) begin
         landing_bank = alu_bank_taken[(now - 3) % 8];
       end
-      if (returns.size() != 0 && returns[0].take + 3 <= now && int'(returns[0].bank) != landing_bank) begin
-        void'(returns.pop_front());
+
+      // Landing: the oldest return that is due and free. One return lands per edge, so a
+      // return due at this edge is held when an older one to another bank lands.
+      landing = -1;
+      for (int i = 0; i < returns.size() && landing < 0; i++) begin
+        if (return_free(i, landing_bank)) landing = i;
       end
+      if (landing >= 0) begin
+        returns.delete(landing);
+      end
+
+      // Held returns, and the open passes that meet them
       held = 0;
       foreach (returns[i]) begin
         if (returns[i].take + 3 <= now) begin
           held++;
           if (now - (returns[i].take + 3) >= 10) begin
             mark_disturbed(now, now);
+          end
+          foreach (open[p]) begin
+            for (int k = 0; k < OPERANDS; k++) begin
+              if (open[p].src_en[k] && open[p].src_row[k] == returns[i].row && open[p].take_cycle >= returns[i].take) begin
+                open[p].behind_return = 1'b1;
+              end
+            end
           end
         end
       end

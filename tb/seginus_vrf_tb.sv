@@ -327,6 +327,14 @@ module seginus_vrf_tb;
   // APB master
   int apb_phase;
   bit apb_active;
+  realtime apb_access_ns;
+
+  // The core as the APB side sees it, out of reset from the third pclk edge after the core's
+  // own reset ends at the second clk edge after rst_n rises
+  int core_edges_up;
+  int apb_edges_up;
+  bit core_up_apb;
+  realtime core_up_apb_ns;
 
   //--------------------------------------------------------------------------
   // Operation building
@@ -921,6 +929,28 @@ module seginus_vrf_tb;
     ->cycle_done;
   end
 
+  // Core reset end, counted on both clocks
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_edges_up = 0;
+    end else if (core_edges_up < 2) begin
+      core_edges_up++;
+    end
+  end
+
+  always @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      apb_edges_up = 0;
+      core_up_apb = 1'b0;
+    end else if (core_edges_up == 2 && !core_up_apb) begin
+      apb_edges_up++;
+      if (apb_edges_up == 3) begin
+        core_up_apb = 1'b1;
+        core_up_apb_ns = $realtime;
+      end
+    end
+  end
+
   // APB ready in APB reset
   always @(negedge pclk) begin
     if (!presetn && apb_pready) begin
@@ -1073,6 +1103,8 @@ module seginus_vrf_tb;
     apb_paddr = addr;
     apb_pwdata = wdata;
     apb_phase = 1;
+    @(posedge pclk);
+    apb_access_ns = $realtime;
     @(negedge pclk);
     apb_penable = 1'b1;
     apb_phase = 2;
@@ -1141,6 +1173,32 @@ module seginus_vrf_tb;
                             status, value, mask, limit));
       end
     end
+  endtask
+
+  // Waits for a pclk edge counted from the end of the core's own reset. An access started
+  // after edge n begins its access phase at edge n + 1.
+  task automatic wait_core_reset_edge(int edge_count);
+    wait (core_up_apb || apb_edges_up >= edge_count);
+  endtask
+
+  // Core registers are used only once the APB side sees the core out of reset
+  task automatic wait_core_up_apb();
+    wait (core_up_apb);
+  endtask
+
+  // A core-register read near a core reset release must end with pslverr exactly when its
+  // access phase began before the APB side saw the core out of reset, and read zero otherwise
+  task automatic apb_read_after_core_reset(logic [11:0] addr);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int cycles;
+    bit early;
+    apb_transfer(1'b0, addr, 32'h0, rdata, error, aborted, cycles);
+    early = !core_up_apb || apb_access_ns < core_up_apb_ns;
+    check(!aborted && error == early && (error || rdata == 32'h0),
+          $sformatf("read of 0x%03h with its access phase from %0.2f ns, the core out of reset for the APB side from %0.2f ns: pslverr %0d, data 0x%08h",
+                    addr, apb_access_ns, core_up_apb_ns, error, rdata));
   endtask
 
   // Cycles of iss_ready low from a BIST start, and of mem_wr_ready low among them
@@ -1770,11 +1828,11 @@ module seginus_vrf_tb;
     released = cycle;
     queue_init(PORT_ALU, first_rows[1], '1, released + 2);
     queue_init(PORT_MEM, first_rows[2], partial_mask(), released);
+    // A read whose access phase begins at the last pclk edge before the APB side sees the core up
     fork
       begin
-        apb_transfer(1'b0, ADDR_BIST_STATUS, 32'h0, rdata, error, aborted, cycles);
-        check(!aborted && (error || rdata == 32'h0),
-              $sformatf("first BIST_STATUS read after the core reset returned 0x%08h", rdata));
+        wait_core_reset_edge(1);
+        apb_read_after_core_reset(ADDR_BIST_STATUS);
       end
     join_none
     step(12);
@@ -1809,8 +1867,10 @@ module seginus_vrf_tb;
       end
     join
     check(!aborted && write_error, "BIST start caught by a short core reset did not end with pslverr");
-    apb_transfer(1'b0, ADDR_BIST_FAIL0, 32'h0, rdata, error, aborted, cycles);
-    check(!aborted && (error || rdata == 32'h0), "first BIST_FAIL0 read after the short reset returned data");
+
+    // A read whose access phase begins at the pclk edge at which the APB side sees the core up
+    wait_core_reset_edge(2);
+    apb_read_after_core_reset(ADDR_BIST_FAIL0);
     gen_mode = GEN_RANDOM;
     step(300);
     apb_expect(1'b0, ADDR_BIST_STATUS, 32'h0, 1'b0, 0);
@@ -2124,6 +2184,8 @@ module seginus_vrf_tb;
     window_mem_writes = 0;
     apb_phase = 0;
     apb_active = 1'b0;
+    apb_access_ns = 0.0;
+    core_up_apb_ns = 0.0;
     foreach (protect[r]) protect[r] = 1'b0;
     foreach (alu_bank_streak[b]) alu_bank_streak[b] = 0;
     foreach (ready_history[i]) begin
@@ -2176,6 +2238,8 @@ module seginus_vrf_tb;
     core_reset_release();
     step(4);
     checks_armed = 1'b1;
+    wait_core_up_apb();
+    step(1);
 
     case (test_name)
       "wave32_rate": run_wave32_rate();
