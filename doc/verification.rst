@@ -120,17 +120,16 @@ in the CI run at commit 69fae74.
 Coverage and mutants
 --------------------
 
-Line coverage is 98.8% and branch coverage 97.6%, measured by signoff in
-the CI run at commit 69fae74 and the same in the signoff run of bench,
-coverage and mutants on commit aaa37fc. The lines
-not reached are the APB state machine's branch for an access that meets a
-core reset while its request is already up, the BIST controller's default
-state, and the test bypass of the reset synchronizer, which the bench
-holds off.
+Line coverage is 99.6% (488 of 490) and branch coverage 98.2% (166 of
+169), measured by signoff in its run of lock, design, bench, coverage and
+mutants at commit 63a030f (98.8% and 97.6% at commit aaa37fc). The lines
+not reached are the BIST controller's default state. The branches not
+reached are that state, the APB side's wait for an acknowledge still high
+from the access before, and the test bypass of the reset synchronizer,
+which the bench holds off.
 
 The mutant check catches 27 of 30 mutants over all modules and 18 of 20
-in control logic (signoff run of bench, coverage and mutants on commit
-aaa37fc). The control figure was 17 of 20 before ``test=bist_fault``
+in control logic (the same run at commit 63a030f, and at commit aaa37fc). The control figure was 17 of 20 before ``test=bist_fault``
 checked the length of a BIST run, and 16 of 20 before
 ``test=reset_pending`` caught the scoreboard's inverted gate reset (CI run
 at commit 69fae74). The length check catches the BIST controller's result
