@@ -130,18 +130,13 @@ module vrf_write_arb
 
   // The take. mem_wr_valid arrives late from the east edge, so the slot that takes the next
   // return is registered a cycle ahead (take_slot, zero while mem_wr_ready is low) and
-  // mem_wr_valid only gates it. With both slots full in two banks one of them is granted
-  // for certain, so take_granted then sends the return to whichever slot that is. Neither
-  // has a reset term because every register behind them is either reset or behind a gate
-  // that opens in reset.
+  // mem_wr_valid only gates it. It has no reset term because every register behind it is
+  // either reset or behind a gate that opens in reset.
   logic       take;
-  logic       take_granted;
-  logic [1:0] slot_open;
   logic [1:0] slot_take;
 
   assign take = mem_wr_valid && mem_wr_ready;
-  assign slot_open = take_slot | (granted & {2{take_granted}});
-  assign slot_take = slot_open & {2{mem_wr_valid}};
+  assign slot_take = take_slot & {2{mem_wr_valid}};
 
   // Slot for the next return: the head if it is empty, else the other one, and none while
   // both are full or BIST blocks returns
@@ -155,29 +150,16 @@ module vrf_write_arb
     return tail ? 2'b10 : 2'b01;
   endfunction
 
-  // Next take for either value of mem_wr_valid. Two returns in different banks can't both
-  // lose to one ALU write, so with both slots full the port stays ready unless they share
-  // a bank. Both can only be full after a take, and the bank of a return taken now comes
-  // from the port.
-  logic             head_next;
-  logic [1:0]       open_idle;
-  logic [1:0]       open_taken;
-  logic [1:0]       bank_stays;
-  logic [1:0]       bank_taken;
-  logic             split;
-  // only the bank of the port's row is needed here
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [PHYS_BITS-1:0] port_row;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Next take for either value of mem_wr_valid. The bank of a return taken now would come
+  // too late from the port, so a take beside a held return closes the port for a cycle,
+  // until the grant shows whether the new return lands.
+  logic       head_next;
+  logic [1:0] open_idle;
+  logic [1:0] open_taken;
 
   assign head_next = head ^ granted[head];
   assign open_idle = open_slot(slot_stays, head_next, bist_mem_block);
-  assign open_taken = open_slot(slot_stays | slot_open, head_next, bist_mem_block);
-
-  assign port_row = phys_row(mem_wr_wave64, mem_wr_half, mem_wr_reg);
-  assign bank_stays = slot_stays[0] ? slot_row[0][PHYS_BITS-1 -: 2] : slot_row[1][PHYS_BITS-1 -: 2];
-  assign bank_taken = port_row[PHYS_BITS-1 -: 2];
-  assign split = (|slot_open) && (^slot_stays) && (bank_stays != bank_taken) && !bist_mem_block;
+  assign open_taken = open_slot(slot_stays | take_slot, head_next, bist_mem_block);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,19 +168,16 @@ module vrf_write_arb
       head <= 1'b0;
       ready_q <= 1'b1;
       take_slot <= 2'b01;
-      take_granted <= 1'b0;
     end else begin
       slot_valid <= slot_stays | slot_take;
       slot_new <= slot_take;
       head <= head_next;
       if (mem_wr_valid) begin
-        ready_q <= |open_taken || split;
+        ready_q <= |open_taken;
         take_slot <= open_taken;
-        take_granted <= split;
       end else begin
         ready_q <= |open_idle;
         take_slot <= open_idle;
-        take_granted <= 1'b0;
       end
     end
   end
@@ -231,7 +210,7 @@ module vrf_write_arb
     // loads fields that nothing reads, since the slot stays empty.
     vrf_clock_gate u_gate (
       .clk     (clk),
-      .en      (slot_open[s] || !rst_n),
+      .en      (take_slot[s] || !rst_n),
       .test_en (test_mode),
       .gclk    (slot_clk)
     );
@@ -254,9 +233,9 @@ module vrf_write_arb
 
     assign kill_late = alu_mask_late & {LANES{hit_late}};
 
-    // Cleared once the slot's return leaves, so it is zero when the next one is loaded
+    // Cleared while the slot is empty, so it is zero when a return is loaded
     always_ff @(posedge clk) begin
-      if (!slot_stays[s]) begin
+      if (!slot_valid[s]) begin
         kill <= '0;
       end else begin
         kill <= kill | kill_late;
@@ -360,8 +339,7 @@ module vrf_write_arb
   assign mem_hold = wait_count[4];
   assign write_idle = !(|slot_valid);
 
-  // Holding stage never overflows, and a take into the granted slot always finds one
+  // Holding stage never overflows
   slot_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(take && (&slot_valid) && !grant));
-  split_granted: assert property (@(posedge clk) disable iff (!rst_n) !(take_granted && !grant));
 
 endmodule
