@@ -280,10 +280,11 @@ The ALU write is taken at every edge at which ``alu_wr_valid`` is high,
 except around a core reset and during a BIST test, where it is dropped as
 given under Resets and Memory BIST. A memory return is taken at every
 edge at which ``mem_wr_valid`` and ``mem_wr_ready`` are both high.
-``mem_wr_ready`` comes from a register. It is low while two returns wait
-for the same bank, which happens when a return is taken into the bank of a
-held return, and high otherwise. A return waits from the edge at which it
-is taken until it lands. The data of lane ``l`` is written only where mask bit ``l`` is 1.
+``mem_wr_ready`` comes from a register. When a return is taken in a cycle
+in which an older return is held, it is low in the next cycle, and it stays
+low while two returns are held. Otherwise it is high. With one return
+held, returns to the other banks are therefore taken every second cycle,
+and each lands at its own W+3. The data of lane ``l`` is written only where mask bit ``l`` is 1.
 A write with an all-zero mask changes no data but is still a write for the
 hazard rules.
 

@@ -362,13 +362,16 @@ in another bank than the head, so it can never pass an older return to its
 row. The granted return's data and mask are loaded into the memory bus
 register that drives the slices.
 
-``mem_wr_ready`` is registered. It is low when both slots will be full
-after this edge with their returns in the same bank, because both can then
-lose to one ALU write. Two returns in different banks can't both lose, so
-one of them is granted in the next cycle for certain and the port stays
-ready. It is also low in reset and while the BIST controller's
+``mem_wr_ready`` is registered. It is high when at most one slot will be
+full after this edge, outside reset, and low while the BIST controller's
 ``bist_mem_block`` is high (from the point in a drain at which no row is
-pending, to the end of the run).
+pending, to the end of the run). Two returns in different banks can't both
+lose to one ALU write, so the port could stay ready with both slots full
+when their banks differ. That needs the bank of the return taken in the
+same cycle, which comes from the port's late ``mem_wr_reg``,
+``mem_wr_wave64`` and ``mem_wr_half``. On the routed top that path into
+``ready_q`` missed setup by 97 ps (run 27, at global route), so the port
+closes for a cycle instead.
 
 Taking a return
 ^^^^^^^^^^^^^^^
@@ -376,14 +379,11 @@ Taking a return
 Because ``mem_wr_valid`` arrives late in the cycle from the east edge, it
 only gates decisions made a cycle earlier. The slot that takes the next
 return is registered in ``take_slot``, one bit per slot: the head slot when
-it will be empty, otherwise the other one, and neither while both will be
-full. With both full in two banks, ``take_granted`` is set instead, and the
-return goes to whichever slot is granted in that cycle. The grant comes
-from flops early in the cycle, so it can steer the take. The take of a slot
-is then ``mem_wr_valid`` ANDed with its ``take_slot`` bit or its grant
-under ``take_granted``, and it sets the slot's valid bit and new bit. The
-slot's clock gate opens on the same terms without ``mem_wr_valid``, which
-arrives too late for a clock gate enable. An open slot
+it will be empty, otherwise the other one, and neither while
+``mem_wr_ready`` will be low. The take of a slot is then ``mem_wr_valid``
+ANDed with its ``take_slot`` bit, and it sets the slot's valid bit and new
+bit. The slot's clock gate opens on ``take_slot`` alone, because
+``mem_wr_valid`` arrives too late for a clock gate enable. An open slot
 therefore loads the port fields in every cycle, whether or not a return
 comes, and nothing reads them while the slot stays empty. This costs the
 clock power of one slot's fields while the port is idle.
@@ -391,12 +391,10 @@ clock power of one slot's fields while the port is idle.
 The next values of ``take_slot`` and ``ready_q`` depend on whether a return
 is taken in this cycle. Both versions are computed from the held returns
 and the grant, and ``mem_wr_valid`` selects one of them at the register
-input. The bank of a return taken in this cycle comes from the port's own
-``mem_wr_reg``, ``mem_wr_wave64`` and ``mem_wr_half``, which are as late as
-``mem_wr_valid``. For example, with one return held and not granted,
-``ready_q`` stays high when nothing is offered or when the return taken is
-in another bank, and falls when it is in the held return's bank, exactly as
-if it were computed from the slots after the edge.
+input. For example, with one return held and not granted, ``ready_q`` stays
+high when nothing is offered and falls when a return is taken, exactly as
+if it were computed from the slots after the edge. If the new return is in
+a free bank, it is granted in the next cycle and ``ready_q`` rises again.
 
 Lanes of later ALU writes
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -414,12 +412,10 @@ loads is the same as if the kill mask had been written in W+1:
   the outgoing mask.
 - A return granted later finds them in the kill mask.
 
-A slot takes a return while it is empty or while its own return is
-granted, and the kill mask is cleared in every cycle in which the slot
-holds no return that stays. The mask is therefore zero when a return is
-loaded. A match puts the ALU write in the slot's bank, so the matched return
-is not granted in that cycle and stays. A match registered for one return
-therefore never reaches the next return in the same slot.
+A slot only takes a return while it is empty, and the kill mask is cleared
+in every cycle in which its slot is empty. The mask is therefore zero when
+a return is loaded. Because a match needs its slot to be valid, a match
+registered for one return never reaches the next return in the same slot.
 
 Output control
 ~~~~~~~~~~~~~~

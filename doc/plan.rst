@@ -132,8 +132,8 @@ write is a pending row's result. The command crosses to the slices in W+2,
 and the row is written at the end of W+3. The ALU port has no ready, and
 the ALU write always takes its bank. A memory return that loses its bank waits
 in a two-deep holding stage, and a return to a free bank can pass one that
-is held. ``mem_wr_ready`` comes from a flop that is low only while two
-returns wait for the same bank. A return held for 16 cycles stops
+is held. ``mem_wr_ready`` comes from a flop that is high while at most one
+return is in the holding stage after the edge. A return held for 16 cycles stops
 the sequence stage until it lands, so that a steady ALU stream cannot
 starve it.
 
