@@ -1528,10 +1528,14 @@ module seginus_vrf_tb;
     read_back();
   endtask
 
-  // Returns to banks 1 to 3 behind a return held in bank 0, each row read in the next cycle.
-  // Only the bank 0 return is ever held, so every other return is taken when offered and lands
-  // at the third edge after its take, and no read meets a pending row.
-  int bypass_ready_low;
+  // Returns to banks 1 to 3 behind a return held in bank 0, each row read in the cycle after
+  // its take. Every take beside the held return closes the port for the next cycle, so the
+  // returns are taken every second cycle, and each still lands at the third edge after its
+  // take, so no read meets a pending row. The last take comes as the bank 0 return is granted
+  // and leaves the port open.
+  int bypass_low_due;
+  int bypass_low_seen;
+  int bypass_ready_wrong;
   int bypass_late_takes;
   int bypass_late_reads;
   int bypass_worst_latency;
@@ -1541,25 +1545,47 @@ module seginus_vrf_tb;
     bit [8:0] rows [8];
     bit [15:0] readers [8];
     longint taken [9];
+    longint expect_take [9];
+    bit expect_low [longint];
     int takes;
-    int low_cycles;
-    longint first_low;
+    int wrong_cycles;
+    longint first_wrong;
+    longint held_until;
+    longint finish;
     longint start;
+    int alu_writes;
 
     wait_idle(1000);
     start = cycle + 4;
 
-    // Bank 0: the return, and ALU writes landing there from its landing edge on
+    // Bank 0: the return, and ALU writes landing there from its landing edge on. With one
+    // write more it would land in place of the last return to another bank, and with two it
+    // would reach 16 cycles held and stop the last read.
     held_row = make_row(2'd0, 7'(pick(1, 127)));
-    for (int i = 0; i < 15; i++) begin
+    alu_writes = 14;
+    for (int i = 0; i < alu_writes; i++) begin
       bit [8:0] row;
       row = make_row(2'd0, 7'(pick(1, 127)));
       if (row == held_row) row = make_row(2'd0, 7'(0));
       queue_init(PORT_ALU, row, chance(70) ? '1 : partial_mask(), start + i);
     end
     queue_init(PORT_MEM, held_row, policy_mask(), start);
+    held_until = start + alu_writes;
 
-    // Returns to banks 1 to 3 on distinct rows, each read alone in the next cycle
+    // Takes and ready by the interface: each return is offered from the cycle after the take
+    // before it, and a take while the bank 0 return is held leaves ready low for one cycle
+    expect_take[0] = start;
+    for (int k = 0; k < 8; k++) begin
+      bit beside;
+      beside = expect_take[k] > start && expect_take[k] <= held_until;
+      expect_take[k + 1] = expect_take[k] + (beside ? 2 : 1);
+      if (expect_take[k + 1] < start + 1 + k) expect_take[k + 1] = start + 1 + k;
+      if (beside) expect_low[expect_take[k] + 1] = 1'b1;
+    end
+    if (expect_take[8] <= held_until) expect_low[expect_take[8] + 1] = 1'b1;
+    finish = expect_take[8] + 8;
+
+    // Returns to banks 1 to 3 on distinct rows, each read alone in the cycle after its take
     for (int k = 0; k < 8; k++) begin
       bit fresh;
       do begin
@@ -1570,19 +1596,24 @@ module seginus_vrf_tb;
         end
       end while (!fresh);
       queue_init(PORT_MEM, rows[k], policy_mask(), start + 1 + k);
-      readers[k] = push_op(1'b0, 3'b001, 1'b0, PORT_ALU, wave32_name(rows[k]), 9'd0, 9'd0, 9'd0, start + 2 + k);
+      readers[k] = push_op(1'b0, 3'b001, 1'b0, PORT_ALU, wave32_name(rows[k]), 9'd0, 9'd0, 9'd0,
+                           expect_take[k + 1] + 1);
     end
 
-    // Ready and takes, from the first take until every return is in
+    // Ready and takes, from the bank 0 take until every return is in
     wait_until(start);
     takes = 0;
-    low_cycles = 0;
-    first_low = -1;
-    while (cycle <= start + 20 || takes < 9) begin
+    wrong_cycles = 0;
+    first_wrong = -1;
+    while (cycle <= finish || takes < 9) begin
+      bit low_due;
       step(1);
-      if (!s_mem_ready) begin
-        if (first_low < 0) first_low = cycle - 1;
-        low_cycles++;
+      low_due = expect_low.exists(cycle - 1);
+      if (low_due) bypass_low_due++;
+      if (!s_mem_ready && low_due) bypass_low_seen++;
+      if (s_mem_ready == low_due) begin
+        if (first_wrong < 0) first_wrong = cycle - 1;
+        wrong_cycles++;
       end
       if (mem_take_last == cycle - 1 && takes < 9) begin
         taken[takes] = cycle - 1;
@@ -1592,17 +1623,21 @@ module seginus_vrf_tb;
         abort_run($sformatf("case %0d: only %0d of 9 returns taken in 200 cycles", number, takes));
       end
     end
-    bypass_ready_low += low_cycles;
-    check(low_cycles == 0,
-          $sformatf("case %0d: mem_wr_ready low in %0d cycles from cycle %0d with only the bank 0 return held",
-                    number, low_cycles, first_low));
+    bypass_ready_wrong += wrong_cycles;
+    check(wrong_cycles == 0,
+          $sformatf("case %0d: mem_wr_ready off the rule in %0d cycles from %0d to %0d, first in cycle %0d (due %s)",
+                    number, wrong_cycles, start, finish, first_wrong,
+                    expect_low.exists(first_wrong) ? "low" : "high"));
     check(taken[0] == start, $sformatf("case %0d: bank 0 return offered in cycle %0d taken in cycle %0d", number,
                                        start, taken[0]));
     for (int k = 0; k < 8; k++) begin
-      if (taken[k + 1] != start + 1 + k) begin
+      if (taken[k + 1] != expect_take[k + 1]) begin
+        longint offered;
+        offered = taken[k] + 1 > start + 1 + k ? taken[k] + 1 : start + 1 + k;
         bypass_late_takes++;
-        check(1'b0, $sformatf("case %0d: return to bank %0d row %0d offered in cycle %0d taken in cycle %0d",
-                              number, row_bank(rows[k]), rows[k] & 9'h7f, start + 1 + k, taken[k + 1]));
+        check(1'b0, $sformatf("case %0d: return to bank %0d row %0d offered from cycle %0d taken in cycle %0d, due in cycle %0d",
+                              number, row_bank(rows[k]), rows[k] & 9'h7f, offered, taken[k + 1],
+                              expect_take[k + 1]));
       end
     end
 
@@ -1612,9 +1647,9 @@ module seginus_vrf_tb;
       longint latency;
       latency = delivery_of_tag[readers[k]] - take_of_tag[readers[k]];
       if (latency > bypass_worst_latency) bypass_worst_latency = int'(latency);
-      check(take_of_tag[readers[k]] == start + 2 + k,
+      check(take_of_tag[readers[k]] == expect_take[k + 1] + 1,
             $sformatf("case %0d: read of bank %0d row %0d offered in cycle %0d taken in cycle %0d", number,
-                      row_bank(rows[k]), rows[k] & 9'h7f, start + 2 + k, take_of_tag[readers[k]]));
+                      row_bank(rows[k]), rows[k] & 9'h7f, expect_take[k + 1] + 1, take_of_tag[readers[k]]));
       if (latency != LATENCY_PASS) begin
         bypass_late_reads++;
         check(1'b0, $sformatf("case %0d: read of bank %0d row %0d taken in cycle %0d (its return taken in cycle %0d) delivered in cycle %0d, due in cycle %0d",
@@ -1629,7 +1664,9 @@ module seginus_vrf_tb;
     mask_full_pct = 60;
     mask_zero_pct = 5;
     alias_pct = 30;
-    bypass_ready_low = 0;
+    bypass_low_due = 0;
+    bypass_low_seen = 0;
+    bypass_ready_wrong = 0;
     bypass_late_takes = 0;
     bypass_late_reads = 0;
     bypass_worst_latency = 0;
@@ -1637,8 +1674,9 @@ module seginus_vrf_tb;
       bypass_case(number);
     end
     wait_idle(1000);
-    $display("NOTE 30 cases: mem_wr_ready low %0d cycles, %0d of 240 returns taken late, %0d of 240 reads late, largest read latency %0d",
-             bypass_ready_low, bypass_late_takes, bypass_late_reads, bypass_worst_latency);
+    $display("NOTE 30 cases: mem_wr_ready low in %0d of %0d cycles after a take beside the held return, off the rule in %0d cycles, %0d of 240 returns taken off their cycle, %0d of 240 reads late, largest read latency %0d",
+             bypass_low_seen, bypass_low_due, bypass_ready_wrong, bypass_late_takes, bypass_late_reads,
+             bypass_worst_latency);
     read_back();
   endtask
 
