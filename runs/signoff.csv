@@ -18,21 +18,21 @@ seginus_vrf,setup_slack_ns,-0.009487
 seginus_vrf,synth_cells,23449
 seginus_vrf,timed_endpoints,52560
 seginus_vrf,wire_length_um,652877
-vrf_slice,bench_cycles,8714
+vrf_slice,bench_cycles,8737
 vrf_slice,bench_operand_latency_cycles,7
-vrf_slice,bench_virus_from_ns,327
-vrf_slice,bench_virus_to_ns,8525
+vrf_slice,bench_virus_from_ns,350
+vrf_slice,bench_virus_to_ns,8548
 vrf_slice,bench_wave32_per_kcycle,1000
 vrf_slice,bench_wave64_per_kcycle,500
-vrf_slice,cell_area_um2,3074.3
+vrf_slice,cell_area_um2,3074.13
 vrf_slice,core_area_um2,9006.94
 vrf_slice,die_area_um2,9069.93
 vrf_slice,excepted_endpoints,0
-vrf_slice,exceptions,6
-vrf_slice,hold_slack_ns,0.002755
+vrf_slice,exceptions,5
+vrf_slice,hold_slack_ns,0.002878
 vrf_slice,period_ns,1
-vrf_slice,power_mw,27.0641
-vrf_slice,setup_slack_ns,0.012322
+vrf_slice,power_mw,27.3163
+vrf_slice,setup_slack_ns,0.01205
 vrf_slice,synth_cells,19150
-vrf_slice,timed_endpoints,20760
-vrf_slice,wire_length_um,244366
+vrf_slice,timed_endpoints,23416
+vrf_slice,wire_length_um,242782
