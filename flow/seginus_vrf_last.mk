@@ -16,7 +16,7 @@ TOP_LAST_INPUTS := flow/seginus_vrf_last.mk $(TOP_DIR)/last_eco.tcl $(TOP_DIR)/r
 # Setup margin in ps of the last repair (last_eco.tcl says why), and the most nets that it
 # may route again
 TOP_LAST_SETUP_MARGIN ?= 20
-TOP_LAST_NET_LIMIT ?= 300
+TOP_LAST_NET_LIMIT ?= 400
 
 define top_last_eco
 rm -f $(TOP_ACCESS_FILE) && \
