@@ -108,7 +108,7 @@ same spine. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input
 and 4 fF on every output.
 
 .. list-table:: ``core_clk`` at the block's clock pin ``clk``, without
-   derate, on top-final-24L with slice-eco-7 (run 24 with the last repair)
+   derate, on top-final-28L with run 28's slice
    :header-rows: 1
 
    * - Corner
@@ -116,25 +116,23 @@ and 4 fF on every output.
      - Largest insertion delay
      - Skew over every sink
    * - SS
-     - 563.5 ps
-     - 629.6 ps
-     - 137.6 ps
+     - 539.1 ps
+     - 581.4 ps
+     - 93.0 ps
    * - TT
-     - 425.0 ps
-     - 485.9 ps
-     - 106.1 ps
+     - 403.8 ps
+     - 446.0 ps
+     - 69.4 ps
    * - FF
-     - 346.0 ps
-     - 402.5 ps
-     - 88.2 ps
+     - 326.9 ps
+     - 376.5 ps
+     - 71.2 ps
 
 The port reference latency comes from ``make port-reference`` and the
 insertion and skew from ``make clock-domain``, both on the flat block.
 The specification allows 600 ps of insertion and 100 ps of skew, which
-top-final-24L misses at SS and TT. Run 22, with the tree builder's own
-trunk, read 611.4 ps of port reference and 672.2 ps and 127.3 ps at SS.
-This top is not signed off, and a closing build will move every figure of
-this table.
+top-final-28L meets at every corner. This top is not signed off, and a closing build will
+move every figure of this table.
 
 Pins
 ----
@@ -189,9 +187,8 @@ over the die and 7 W/mm2 over a macro.
 The sign-off runs feed each rail at the bump points listed in
 ``signoff/seginus_vrf.bumps.toml`` (460 VDD and 455 VSS points on M9
 straps under the bumps), and the slice on its own from its M6 supply pins.
-On top-final-24L with slice-eco-7, at the power-virus run's own power
-(the top's figures from a run of power and IR that counted the slices'
-power), with run 22 before the local straps and stitches:
+On top-final-28L with run 28's slice, over the power-virus window of the
+bench (350 to 8,548 ns):
 
 .. list-table::
    :header-rows: 1
@@ -200,18 +197,18 @@ power), with run 22 before the local straps and stitches:
      - Power
      - Worst drop, VDD
      - Worst drop, VSS
-   * - ``vrf_slice`` (slice-eco-7)
-     - 27.04 mW
-     - 0.156% (1.09 mV; run 22: 1.87 mV)
-     - 0.170% (1.19 mV; run 22: 1.88 mV)
-   * - ``seginus_vrf`` (top-final-24L, slices included)
-     - 248.13 mW
-     - 0.831% (5.82 mV; run 22: 9.53 mV)
-     - 0.874% (6.12 mV; run 22: 5.13 mV)
+   * - ``vrf_slice`` (run 28)
+     - 27.32 mW
+     - 0.157% (1.10 mV)
+     - 0.170% (1.19 mV)
+   * - ``seginus_vrf`` (top-final-28L, slices included)
+     - 250.92 mW
+     - 0.752% (5.27 mV)
+     - 0.642% (4.49 mV)
 
-Scaled to 1.25 times the run's power, the two levels together take
-(0.170% + 0.874%) x 1.25 = 1.31% of the specification's 3% on the worse
-rail (run 22: 2.04%). The maps before and after are in
+Scaled to 1.25 times the window's power, the two levels together take
+(0.157% + 0.752%) x 1.25 = 1.14% of the specification's 3% on VDD and
+1.02% on VSS. The maps before and after are in
 ``runs/ir_hot_spots.rst``. The chip must connect VDD and VSS on M9 at every bump over the block,
 and route nothing of its own on M8 or M9 over it.
 

@@ -446,3 +446,17 @@ Each stays listed here until it is fixed.
   hand after the Makefile gained the last ECO stage. The route recipe did
   not change, and the stamp had matched the committed inputs before the
   edit.
+- Flat timing across the hierarchy fails at SS on the path from the core
+  reset synchronizer into slice 7's registered reset (``rst_n_q``), which
+  sign-off passes with the slices timed by their views (-18.9 ps on
+  top-final-28, -32.1 ps on top-final-28L). Where the view and the flat
+  netlist part on that pin was not traced.
+- ``test=return_bypass`` has 14 ALU writes to bank 0 in each case rather
+  than 15. With returns taken every second cycle beside the held return, a
+  15th write would let the held return land at the eighth return's own
+  edge, so that return lands a cycle late by the landing order, and the
+  run checks only the case where every read is due in cycle 6.
+- The slice's clock insertion meets the whole domain's limit but not the
+  plan's share for the slice (343.8 ps and 69.0 ps at SS against 250 and
+  60 ps on top-final-28). ``make clock-domain`` prints the share for
+  information and does not judge it.

@@ -542,6 +542,44 @@ area is the die. Records of each run are beside this file.
      - 66 router violations after nine iterations; stopped for memory
      - 549.5 x 222.5 um
      - ``run24_25.rst``
+   * - top-27 (run 27)
+     - 5219565 (slice at 49ef32d, same inputs)
+     - ``seginus_vrf``
+     - global route, then stopped: ``mem_wr_ready`` from the port's bank
+       missed by 97 ps
+     - -41.9 after the tree; -97.0 at global route (``ready_q``)
+     - -16,145.9 at global route
+     - +1.7
+     - none reported
+     - not run
+     - 549.5 x 222.5 um
+     - ``run26_28.rst``
+   * - slice-28, top-final-28 (run 28)
+     - d23e6ac (slice's stages from run 27)
+     - both
+     - ``make signoff``: both levels to GDS, sign-off of each and the
+       project's checks
+     - slice +12.05; top -23.4 after the tree, -24.1 at global route,
+       -47.16 after detailed route, +10.99 after the swap and at sign-off
+       (+10.9, SS)
+     - 0 at sign-off
+     - slice +2.88; top -2.44 at sign-off (FF)
+     - none
+     - top: one M3 spacing marker (scan enable net beside VSS); slice clean
+     - 122,253.6 um2
+     - ``run26_28.rst``
+   * - top-final-28L (run 28 with the last repair at its new limit)
+     - fe6b3b1 on a copy of run 28's folder
+     - ``seginus_vrf``
+     - the last repair with 339 changed nets, its finish, sign-off and
+       the project's checks
+     - +10.99 on the repair's estimate; +14.8 at sign-off (SS)
+     - 0 at sign-off
+     - +4.89 at sign-off (FF)
+     - 0
+     - clean in 253 of 1,265 windows; routing clean
+     - 122,253.6 um2
+     - ``run26_28.rst``
 
 Earlier results by target
 -------------------------

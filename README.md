@@ -7,105 +7,106 @@ port under a lane mask. It is built in ASAP7 for a 1.0 GHz core clock as
 eight hardened four-lane slices (`vrf_slice`, eight `fakeregfile_128x64`
 macros each, 64 in all) under a top level (`seginus_vrf`).
 
-![Top level, top-final-24L](runs/images/seginus_vrf_final.png)
+![Top level, top-final-24L (the picture was not drawn again for top-final-28L)](runs/images/seginus_vrf_final.png)
 
 ## Results
 
-The block is **not signed off** (see Status). The figures come from the
-latest build of each level on this machine: the slice from runs 24 and 25
-(slice-eco-7, the same databases from an empty `build/` at commits 959a578
-and c2d3dfc), and the top from run 24 (top-final-24, `make signoff` from an
-empty `build/` at 959a578) finished with the last repair at commit ffe20e0
-(top-final-24L). The project's checks ran on top-final-24L at commit
-3ce8e94. Figures that rest on the macros' typical-only timing view or on
-the slice's abstract views at the top are estimates. The
-[runs table](runs/index.rst) lists every run with its record
-([runs/run24_25.rst](runs/run24_25.rst) for these) and the earlier
+The block is **not signed off** (see Status). The figures come from run 28,
+`make signoff` at commit d23e6ac with the slice's stages restored from run
+27's identical ones, and from its top finished again with the last repair
+at commit fe6b3b1 (top-final-28L). Figures that rest on the macros'
+typical-only timing view or on the slice's abstract views at the top are
+estimates. The [runs table](runs/index.rst) lists every run with its
+record ([runs/run26_28.rst](runs/run26_28.rst) for these) and the earlier
 figures of each target.
 
 | Target | Specification | Measured | Met | Run, commit |
 |---|---|---|---|---|
-| wave32 rate, conflict-free | at least 1000 per kcycle | 1000 | yes | top-final-24L, ffe20e0 |
-| wave64 rate, power-virus run | at least 500 per kcycle | 500 | yes | top-final-24L, ffe20e0 |
-| operand latency, no conflict or pending row | at most 8 cycles | 7 | yes | top-final-24L, ffe20e0 |
-| line and branch coverage | at least 90% | top 98.8% and 97.6%, slice 100% and 100% | yes | top-final-24L and run 25 |
-| mutants caught, all and control | at least 85% and 70% | top 90% and 90%, slice 90% and 75% | yes | top-final-24L and run 25 |
-| slice setup and hold, every mode at SS, TT and FF | no negative slack | setup +12.1 ps at SS, +159.8 ps at TT, +204.5 ps at FF, hold +2.88 ps at FF, +15.2 ps at TT, +33.4 ps at SS | yes | slice-eco-7, run 25, c2d3dfc |
-| top setup and hold, every mode at SS, TT and FF | no negative slack | setup -9.5 ps at SS (3 memory return endpoints, `mem_wr_mask[1]` into the first write slot), +51.2 ps at TT, +91.4 ps at FF; hold +3.1 ps at FF, +8.5 ps at TT, +12.9 ps at SS | no, setup at SS | top-final-24L, ffe20e0 |
-| slew and capacitance, every mode and corner | at most 320 ps and 23.04 fF | met at both levels (sign-off's electrical group: top 19 of 19, slice 20 of 20 items). Top-final-24 before the last repair: 4 pins over at SS, worst 0.4678 ns | yes | top-final-24L, slice-eco-7 |
-| clock pin slew at TT | at most 60 ps | top 48.1 ps, slice 27.9 ps | yes | top-final-24L, slice-eco-7 |
-| port skew of `core_clk` port registers | at most 50 ps | top 54.8 ps at SS and 52.0 ps at TT on one register (`u_write_arb.alu_mask[15]`, 1 of 2,527 port registers), within at FF; slice 19.1 ps at SS. The port reference is 563.5 ps at SS, 425.0 ps at TT and 346.0 ps at FF | no, at the top | top-final-24L, port reference by `make port-reference` at 3ce8e94 |
-| clock insertion and skew, whole `core_clk` domain, no derate | at most 600 ps and 100 ps | 629.6 ps and 137.6 ps at SS, 485.9 and 106.1 ps at TT, 402.5 and 88.2 ps at FF (run 22, the tree builder's trunk: 672.2 and 127.3 ps at SS) | no, at SS and TT | `make clock-domain` on top-final-24L |
-| clock insertion and skew, slice alone | 250 ps and 60 ps (the plan's share) | 343.8 ps and 69.0 ps at SS | no | `make clock-domain` on top-final-24L |
-| IR drop, slice, power-virus run | at most 0.8% (1.0% at 1.25 times the power) | 0.17% (1.19 mV), with the local M5 straps beside the macro columns (run 22: 1.87 mV) | yes | slice-eco-7, run 25, c2d3dfc |
-| IR drop, top, power-virus run | at most 1.6% (2.0% at 1.25 times the power) | 0.831% on VDD (5.82 mV), 0.874% on VSS (6.12 mV), with the M7 stitches above the middle slices (run 22: 9.53 and 5.13 mV), from a second run of power and IR once the slice's own run had ended | yes | top-final-24L, ffe20e0 |
-| IR drop, both levels added, at 1.25 times the power | at most 3% per rail | 1.23% on VDD, 1.31% on VSS (run 22: 2.04% and 1.25%) | yes | the two rows above, added and scaled |
-| power, power-virus run | no limit (300 mW estimated in the plan) | 248.13 mW, each slice 27.04 mW with 17.25 mW in its macros | no target | top-final-24L, ffe20e0 |
-| DRC and routing | clean | slice clean in 36 of 96 windows, routing passes at both levels; top fails on 352 bends on each of M5 and M6 under the M7 stitches (fixed in the script at 526c7e5, not rebuilt), in the 253 of 1,265 windows that the deck drew | no, at the top | top-final-24L, slice-eco-7 |
-| LVS | clean | slice passes; top passes every item but wells, which names 2,272 n-wells inside the slice copies (a `tool:` row, tried again on top-final-24) | open at the top | top-final-24L, slice-eco-7 |
-| die area | at most 122,254 um2 top, 9,070 um2 slice | 122,253.6 um2 (549.504 by 222.48 um), 9,069.9 um2 (58.32 by 155.52 um) | yes | top-final-24L, slice-eco-7 |
-| channels between slices | at most 12 um | 10.80 um | yes | `make slice-fit` on top-final-24L |
-| placed instances | about 199,000 (an estimate) | 236,919 (+19.1%), the top 49,383 and each slice 23,442 | estimate only | `make counts` on top-final-24L |
-| SLVT share | at most 25% of instances | 0.40% (943 of 236,919) | yes | `make slvt-share` on top-final-24L |
-| scan | full scan, every chain shifts | all 18 chains of the top with the slices' final netlists, and the slice's own two | yes | `make scan-top` on top-final-24L, `make scan-slice` in run 25 |
-| four-state reset check | no unknown control output after reset | passes | yes | `make xcheck` in runs 24 and 25 |
-| flat timing across the hierarchy | no negative slack in every mode at SS and FF | shift passes at SS and FF, func and bist pass at FF (hold +2.9 ps) and fail at SS (setup -9.5 ps, the memory return path above) | no | `make flat-timing` on top-final-24L |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups | yes | slice-eco-7, run 25, c2d3dfc |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 24 groups passing: setup at SS, port skew, DRC, and LVS wells (`tool:`) open; levels and record failed because the slice's sign-off ran beside it, and passed in a second run of power, IR, levels and slack ([runs/run24_25.rst](runs/run24_25.rst)) | no | top-final-24L, ffe20e0 |
-| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | run 24 ended every step (slice failing only on a stale pending row, top SIGNOFF FAIL); run 25 signed off the slice and stopped in the top's timing ECO on GRT-0229 | no | runs 24 and 25, 959a578 and c2d3dfc |
+| wave32 rate, conflict-free | at least 1000 per kcycle | 1000 | yes | top-final-28L, fe6b3b1 |
+| wave64 rate, power-virus run | at least 500 per kcycle | 500 | yes | top-final-28L, fe6b3b1 |
+| operand latency, no conflict or pending row | at most 8 cycles | 7 | yes | top-final-28L, fe6b3b1 |
+| line and branch coverage | at least 90% | top 99.6% and 98.2%, slice 100% and 100% | yes | top-final-28L and run 28 |
+| mutants caught, all and control | at least 85% and 70% | top 90% and 90%, slice 90% and 75% | yes | top-final-28L and run 28 |
+| slice setup and hold, every mode at SS, TT and FF | no negative slack | setup +12.1 ps at SS, +159.8 ps at TT, +204.5 ps at FF, hold +2.88 ps at FF, +15.2 ps at TT, +33.4 ps at SS; `scan_en` now timed in shift (+5.43 ns) | yes | run 28, 95e236a |
+| top setup and hold, every mode at SS, TT and FF | no negative slack | setup +14.8 ps at SS, +85.1 ps at TT, +126.3 ps at FF; hold +4.89 ps at FF, +9.2 ps at TT, +14.2 ps at SS; `scan_en` now timed in shift (setup +1.35 ns at SS) | yes | top-final-28L, fe6b3b1 |
+| slew and capacitance, every mode and corner | at most 320 ps and 23.04 fF | slice met; top one pin over, `wire23578/A` at 349.3 ps (a repeater fed over 153 um along the north edge) | no, one pin at the top | top-final-28L, run 28 |
+| clock pin slew at TT | at most 60 ps | top 45.3 ps, slice 27.9 ps | yes | top-final-28L, run 28 |
+| port skew of `core_clk` port registers | at most 50 ps | top 29.6 ps at SS, 29.0 ps at TT, 29.2 ps at FF (port reference 539.1, 403.8 and 326.9 ps); slice 19.1 ps at SS | yes | top-final-28L, run 28 |
+| clock insertion and skew, whole `core_clk` domain, no derate | at most 600 ps and 100 ps | 581.3 ps and 80.6 ps at SS, 454.9 and 72.1 ps at TT, 384.7 and 79.5 ps at FF | yes | `make clock-domain` on top-final-28 |
+| clock insertion and skew, slice alone | 250 ps and 60 ps (the plan's share) | 343.8 ps and 69.0 ps at SS, 264.3 and 59.3 ps at TT | no, at SS and TT (the domain meets its limit) | `make clock-domain` on top-final-28 |
+| IR drop, slice, power-virus window | at most 0.8% (1.0% at 1.25 times the power) | 0.157% on VDD (1.10 mV), 0.17% on VSS (1.19 mV) | yes | run 28, 95e236a |
+| IR drop, top, power-virus window | at most 1.6% (2.0% at 1.25 times the power) | 0.752% on VDD (5.27 mV), 0.642% on VSS (4.49 mV), with the bumps at the alignment that the integration notes require | yes | top-final-28L, fe6b3b1 |
+| IR drop, both levels added, at 1.25 times the power | at most 3% per rail | 1.14% on VDD, 1.02% on VSS | yes | the two rows above, added and scaled |
+| power, power-virus window | no limit (300 mW estimated in the plan) | 250.92 mW, each slice 27.32 mW with 17.30 mW in its macros | no target | top-final-28L, run 28 |
+| DRC and routing | clean | slice clean in 36 of 96 windows, routing passes at both levels; top passes in the 253 of 1,265 windows that the deck drew (run 24's 704 bends under the M7 stitches are gone) | yes | top-final-28L, run 28 |
+| LVS | clean | slice passes; top passes every item but wells, which names 2,272 n-wells inside the slice copies (a `tool:` row, tried again on top-final-28L) | open at the top | top-final-28L, run 28 |
+| die area | at most 122,254 um2 top, 9,070 um2 slice | 122,253.6 um2 (549.504 by 222.48 um), 9,069.9 um2 (58.32 by 155.52 um) | yes | top-final-28L, run 28 |
+| channels between slices | at most 12 um | 10.80 um | yes | `make slice-fit` on top-final-28 |
+| placed instances | about 199,000 (an estimate) | 236,914 (+19.1%), the top 49,378 and each slice 23,442 | estimate only | `make counts` on top-final-28L |
+| SLVT share | at most 25% of instances | 0.58% (1,365 of 236,914) | yes | `make slvt-share` on top-final-28L |
+| scan | full scan, every chain shifts | all 18 chains of the top with the slices' final netlists, and the slice's own two | yes | `make scan-top`, `make scan-slice` in run 28 |
+| four-state reset check | no unknown control output after reset | passes | yes | `make xcheck` in run 28 |
+| flat timing across the hierarchy | no negative slack in every mode at SS and FF | shift passes at SS; func and bist fail at SS (setup -32.1 ps, the core reset synchronizer into slice 7's registered reset) and every mode at FF (hold -2.0 ps, slice 4's `bist_fail` register into the top's) | no | `make flat-timing` on top-final-28L |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups | yes | run 28, 95e236a |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 27 groups passing: electrical fails on one slew pin, LVS wells (`tool:`) open | no | top-final-28L, fe6b3b1 |
+| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | run 28 ended every step: slice SIGNOFF PASS once its bench was current, top SIGNOFF FAIL (hold -2.44 ps at FF and slew on 4 pins, which the last repair left for its net limit, and one routing spacing marker); run 27 from an empty folder was stopped at the top's detailed route | no | runs 27 and 28, 49ef32d and d23e6ac |
 
 ## Status
 
 The block is **not signed off**. The figures above are recorded at the
-commit that adds `runs/run24_25.rst`; the runs and commits are named in
+commit that adds `runs/run26_28.rst`; the runs and commits are named in
 each row.
 
-The slice is signed off as built from an empty `build/` in run 25
-(SIGNOFF PASS, 29 groups). Its ECO after routing now repairs slew as well,
-which run 23's slice had missed on 10 pins.
+Since the last record, two RTL faults were mended and the block laid out
+again with both:
 
-The top was built from an empty `build/` with the scripted clock trunk
-for the first time (run 24) and finished with the new last repair
-(top-final-24L). Its sign-off fails on:
+- A memory return to a free bank no longer waits behind a return held in
+  another bank. The younger slot is granted when the older one loses its
+  bank, and `mem_wr_ready` falls for one cycle after a return is taken
+  beside a held one, as the interface now states. Keeping it high needed
+  the bank of the return taken in the same cycle, and that path into
+  `ready_q` missed setup by 97 ps on run 27's routed top.
+  `test=return_bypass` fails on the old arbiter and passes at 3, 4 and 6
+  collector entries.
+- Each clock domain reads the other's reset state through one flop of its
+  own clock, and the reset crossing asks for three stages.
 
-- setup at SS, -9.5 ps on three memory return endpoints (`mem_wr_mask[1]`
-  into the first write slot). The slot registers are clocked 63 ps before
-  the port reference register, and the last repair's estimate of the new
-  nets read 20 to 25 ps better than their routes.
-- port skew at SS and TT, 54.8 ps and 52.0 ps against 50 ps on one register (`u_write_arb.alu_mask[15]`), whose leaf buffer's stage takes 108.8 ps at SS against about 40 ps for the other leaves of its tree. No stage balances the leaves of one tree after the tree builder.
-- DRC: 352 bends on each of M5 and M6 under the M7 stitches over the
-  middle slices, which copied a strap's vias without its landing patches.
-  `pdn_stitch.tcl` copies the patches from commit 526c7e5 (on run 24's
-  floorplan, 128 of 261 landings had none, and none after it); no top has
-  been built with it.
-- LVS wells, a `tool:` row with its evidence (`make well-taps`), unchanged.
+Sign-off now times `scan_en` in the `shift` mode of both levels, takes
+power and drop over the bench's power-virus window, and signs off the drop
+at the bump alignment that the integration notes require (11 by 5 bumps,
+28 VDD and 27 VSS). The RTL changes came after the freeze declared at
+commit 9d416ee, for the two faults above.
 
-Run 25, from an empty `build/` at the next commit, stopped in the top's
-timing ECO on GRT-0229, a count underflow in the incremental global route.
-From commit 3ce8e94 the timing ECO opens no incremental global route; a
-trial of it on run 25's routed top ran through its repair, the global route and nine iterations of the detailed route (66 violations left, stopped there for memory), where run 25 had stopped; its repair reached only -41.9 ps on its own estimate, so run 25's top was far from closing.
+The slice is signed off (run 28, SIGNOFF PASS, 28 groups). The top
+(top-final-28L) meets setup and hold in every mode and corner, port skew,
+the clock domain's limits and IR, and fails sign-off on:
 
-The clock domain misses its 600 ps and 100 ps at SS and TT, and the
-slice's insertion its 250 ps share (`signoff/pending`, with the attempts).
+- slew at one pin, `wire23578/A` (349.3 ps against 320 ps), a repeater
+  that its driver reaches over 153 um along the north edge. The last
+  repair's slew repair left it.
+- LVS wells, a `tool:` row with its evidence (`make well-taps`), tried
+  again on top-final-28L with the same 2,272 wells.
 
-The IR hot spots were cleared with local straps in the slice and M7
-stitches at the top: the slice's worst drop fell from 1.87 to 1.09 mV
-(VDD) and 1.88 to 1.19 mV (VSS), the top's VDD from 9.53 to 5.82 mV, while
-the top's VSS rose from 5.13 to 6.12 mV on the rebuilt band (not traced).
-Both levels together take 1.31% of the specification's 3% at 1.25 times
-the power. The maps before and after are in
-[runs/ir_hot_spots.rst](runs/ir_hot_spots.rst).
+Flat timing across the hierarchy fails at SS by 32.1 ps on the path from
+the core reset synchronizer (`u_core_reset.stage[1]`) into slice 7's
+registered reset (`rst_n_q`), which sign-off, timing the slices by their
+views, passes. It is not traced.
 
-Open, each in `signoff/pending` with its figure: the LVS wells `tool:`
-row, the clock domain, and `make signoff` from an empty `build/` at the
-current head, which has not run. Release 1.0 and the hand-off of a
-closing run wait for it. `make handoff` ran on top-final-24L and
-slice-eco-7 (34 files, each read back, the manifest naming run24 at a1537f4 with document edits not yet committed; the bad twin failed on both planted faults). Known weaknesses of the bench, the flow and the
-checks are listed in [doc/verification.rst](doc/verification.rst), where
-each stays until it is fixed.
+Run 28's own top (top-final-28) failed on hold at FF (-2.44 ps), slew on
+four pins and one spacing marker between the scan enable net of the last
+memory bus registers and VSS on M3. Its last repair had mended all but one
+slew pin with 339 changed nets, over the limit of 300, so the swapped
+database was kept. Commit fe6b3b1 raised the limit to 400, and the stage
+ran again on a copy of run 28's folder (top-final-28L).
 
-RTL freeze is declared at commit 9d416ee. A later RTL change needs a
-reason from a report, a review or a failing test, and there has been none.
+Open, each in `signoff/pending` with its figure: the LVS wells `tool:` row
+and `make signoff` from an empty `build/` at the current head ending in
+sign-off. Release 1.0 waits for a signed-off top. `make handoff` ran on
+top-final-28L and run 28's slice (34 files, each read back, the manifest
+naming run28L at fe6b3b1); in run 28 the bad twin failed on both planted
+faults. Known weaknesses of the bench, the flow and the checks are listed
+in [doc/verification.rst](doc/verification.rst), where each stays until it
+is fixed.
 
 ## Using the repository
 
@@ -125,7 +126,7 @@ checkout:
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs
 `signoff` on each, and runs the project's own checks with their bad
 inputs, each reported on its own line. On a 15-core machine it took about
-three hours (run 24) and runs outside CI.
+three hours (runs 24 and 28) and runs outside CI.
 
 Other targets:
 
