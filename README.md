@@ -89,8 +89,9 @@ the clock domain's limits and IR, and fails sign-off on:
 
 Flat timing across the hierarchy fails at SS by 32.1 ps on the path from
 the core reset synchronizer (`u_core_reset.stage[1]`) into slice 7's
-registered reset (`rst_n_q`), which sign-off, timing the slices by their
-views, passes. It is not traced.
+registered reset (`rst_n_q`), and at FF by 2.0 ps of hold from a slice's
+`bist_fail` register into the top's, both of which sign-off, timing the
+slices by their views, passes. Neither is traced.
 
 Run 28's own top (top-final-28) failed on hold at FF (-2.44 ps), slew on
 four pins and one spacing marker between the scan enable net of the last
@@ -99,9 +100,11 @@ slew pin with 339 changed nets, over the limit of 300, so the swapped
 database was kept. Commit fe6b3b1 raised the limit to 400, and the stage
 ran again on a copy of run 28's folder (top-final-28L).
 
-Open, each in `signoff/pending` with its figure: the LVS wells `tool:` row
-and `make signoff` from an empty `build/` at the current head ending in
-sign-off. Release 1.0 waits for a signed-off top. `make handoff` ran on
+Open: the slew pin and flat timing above, which are failures and not
+pending rows, and in `signoff/pending` with their figures the LVS wells
+`tool:` row and `make signoff` from an empty `build/` at the current head
+ending in sign-off. Release 1.0 waits for a signed-off top, and
+`signoff run --release` was not run. `make handoff` ran on
 top-final-28L and run 28's slice (34 files, each read back, the manifest
 naming run28L at fe6b3b1); in run 28 the bad twin failed on both planted
 faults. Known weaknesses of the bench, the flow and the checks are listed
