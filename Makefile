@@ -9,6 +9,11 @@ NUM_CORES ?= 6
 PROJECT_DIR := $(CURDIR)
 BUILD_DIR := $(PROJECT_DIR)/build
 
+# Slew limit in ps that the blocks' timing views put on each data input
+# (flow/common/view_slew_limit.tcl). Up to it, the slice's first BUFx2 is at most 26 ps
+# slower at SS than with the sharp edge that the views' constraints assume.
+export VIEW_INPUT_SLEW := 100
+
 # Kit and its run-time copies
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 PLATFORM_COPY := $(BUILD_DIR)/platform/asap7

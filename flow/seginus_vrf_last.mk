@@ -11,12 +11,19 @@
 # theirs: it is redone when its inputs change or when late-eco-top has run again.
 
 TOP_LAST_DONE = $(TOP_RESULTS)/5_route_last.done
+# The repair rewrites 5_route.odb, so the swap's database is kept beside it, and a repair
+# that is redone starts from that copy
+TOP_LATE_ODB = $(TOP_RESULTS)/5_10_late.odb
 TOP_LAST_INPUTS := flow/seginus_vrf_last.mk $(TOP_DIR)/last_eco.tcl $(TOP_DIR)/route_eco.tcl \
 	flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/connect_supplies.tcl
 # Setup margin in ps of the last repair (last_eco.tcl says why), and the most nets that it
 # may route again
 TOP_LAST_SETUP_MARGIN ?= 20
 TOP_LAST_NET_LIMIT ?= 400
+# A load over the slew limit after the repair, this far in um from its driver, gets a
+# repeater halfway
+TOP_LAST_SPLIT_UM ?= 40
+TOP_LAST_SPLIT_CELL ?= BUFx16f_ASAP7_75t_L
 
 define top_last_eco
 rm -f $(TOP_ACCESS_FILE) && \
@@ -24,7 +31,8 @@ rm -f $(TOP_ACCESS_FILE) && \
 	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
 	      ECO_SPEF=$(TOP_RESULTS)/5_11_last.spef ECO_ACCESS_FILE=$(TOP_ACCESS_FILE) \
 	      ECO_LAST_SETUP_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	      ECO_LAST_NET_LIMIT=$(TOP_LAST_NET_LIMIT) \
+	      ECO_LAST_NET_LIMIT=$(TOP_LAST_NET_LIMIT) ECO_LAST_SPLIT_UM=$(TOP_LAST_SPLIT_UM) \
+	      ECO_LAST_SPLIT_CELL=$(TOP_LAST_SPLIT_CELL) \
 	      RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/last_eco.tcl RUN_LOG_NAME_STEM=$(1); \
 	    grep -q "FLW-0782" $(TOP_LOGS)/$(1).log || break; \
 	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).round$$round.log; \
@@ -36,6 +44,11 @@ endef
 last-eco-top: late-eco-top
 	$(call top_cache,restore,last,$(TOP_LAST_INPUTS)) || rm -f $(TOP_LAST_DONE)
 	if [ ! -f $(TOP_LAST_DONE) ] || [ $(TOP_LATE_DONE) -nt $(TOP_LAST_DONE) ]; then \
+	  if [ ! -f $(TOP_LATE_ODB) ] || [ $(TOP_LATE_DONE) -nt $(TOP_LATE_ODB) ]; then \
+	    cp $(TOP_RESULTS)/5_route.odb $(TOP_LATE_ODB); \
+	  else \
+	    cp $(TOP_LATE_ODB) $(TOP_RESULTS)/5_route.odb; \
+	  fi && \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
 	    ECO_SPEF=$(TOP_RESULTS)/5_11_last.spef \
 	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_last_extract && \

@@ -83,6 +83,62 @@ if {$electrical > 0} {
   set_case_analysis 0 [get_ports test_mode]
   last_report "after slew repair"
 }
+
+# Slow routed wires
+# repair_design times its repeaters on the placement's estimate, so it leaves a routed
+# wire whose extraction misses the slew limit behind a strong driver (top-final-28L:
+# 153 um of M2 from a BUFx16f to the next repeater, 349 ps at sign-off). Each load still
+# over the limit and over ECO_LAST_SPLIT_UM from its driver takes a repeater halfway,
+# and both halves are routed again.
+unset_case_analysis [get_ports test_mode]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set_case_analysis 0 [get_ports test_mode]
+set slow_loads [dict create]
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+  set distance [ord::dbu_to_microns [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]]
+  if {$distance > $::env(ECO_LAST_SPLIT_UM)} {
+    dict lappend slow_loads [get_full_name $net] [list $pin $driver_x $driver_y $load_x $load_y]
+  }
+}
+set split 0
+dict for {net_name loads} $slow_loads {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load pin driver_x driver_y load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+  set count [llength $loads]
+  set x [ord::dbu_to_microns [expr {($driver_x + $sum_x / $count) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $sum_y / $count) / 2}]]
+  incr split
+  insert_buffer -buffer_cell $::env(ECO_LAST_SPLIT_CELL) -net [get_nets $net_name] \
+    -load_pins [lmap load $loads {lindex $load 0}] -location [list $x $y] \
+    -buffer_name last_split$split -net_name last_split_net$split
+  utl::info FLW 845 [format "%s: %d loads over the slew limit, repeater last_split%d at (%.1f, %.1f)" \
+    $net_name $count $split $x $y]
+}
+if {$split > 0} {
+  last_report "after $split repeaters on slow wires"
+}
+
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   last_report "after setup repair"
