@@ -34,8 +34,9 @@ are named by their ``+test=`` plusarg.
        ``mem_wr_ready`` is still high. The next return overwrites the held
        one and its row stays pending for ever.
      - high
-     - Two-deep holding stage, with ``mem_wr_ready`` from a flop that is
-       high while at most one return is held.
+     - Two-deep holding stage that every return passes through, with
+       ``mem_wr_ready`` from a flop that is high while at most one return
+       is in it after the edge.
      - ``test=bank_pressure``, ALU and memory writes to one bank every
        cycle for 1,000 cycles, each return landing once
    * - 3

@@ -220,51 +220,49 @@ and route nothing of its own on M8 or M9 over it.
 Hand-off views
 --------------
 
-The views that the block is to hand off; the text after the table says
-which of them the Makefile writes today.
+``make handoff`` writes the views of both levels from the final routed
+databases in ``build/``, after every ECO stage, into
+``build/handoff/vrf_slice/`` and ``build/handoff/seginus_vrf/``.
+``make signoff`` runs it last. None of these files is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``vrf_slice``
-     - ``seginus_vrf``
+     - Files of each level
    * - GDS
-     - yes
-     - yes, slices included
+     - ``NAME.gds``, at the top with the slices' layout merged in
    * - LEF abstract
-     - yes
-     - yes
-   * - Liberty timing model, one file per corner (SS, FF, TT)
-     - yes
-     - yes
-   * - Verilog netlist, with scan
-     - yes
-     - yes
-   * - SPEF, slow and fast
-     - yes
-     - yes
-   * - SDC, one per mode (``func``, ``shift``, ``bist``)
-     - yes
-     - yes
-   * - IR maps before and after the hot spots are cleared
-     - yes
-     - yes
+     - ``NAME.lef``: size, pins with their layers, supply pins and
+       obstructions by layer
+   * - Liberty timing model
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``, each written in a
+       session with one corner loaded
+   * - Verilog netlist
+     - ``NAME.v`` (logical) and ``NAME_supply.v`` (with VDD and VSS)
+   * - SPEF
+     - ``NAME.spef``, the kit's one extraction corner, used at SS, TT and FF
+   * - SDC
+     - ``NAME_MODE_CORNER.sdc`` for ``func``, ``shift`` and ``bist`` at SS,
+       TT and FF, with the port reference latency written out as numbers
+   * - Manifest
+     - ``build/handoff/manifest.tsv``: each file with its level, view,
+       corner or mode, SHA-256, and the run and commit that made it
 
-The Makefile builds the slice's GDS, netlist and SPEF (``make
-final-slice``) and its LEF and Liberty (``make abstract-slice``) under
-``build/vrf_slice/``, and the top's GDS, netlist and SPEF (``make
-final-top``) under ``build/seginus_vrf/``; ``make signoff`` rebuilds both
-levels from a clean checkout and runs sign-off on each. Each Liberty view
-of the slice is written in a session with one corner loaded, so that the
-fast view does not carry the slow clock-to-output. The top's LEF abstract
-and Liberty model are not written yet.
+Before it ends, the target reads every view back: the LEF and Liberty with
+the netlist in OpenROAD, the SPEF against the netlist with every net
+annotated, each SDC with no object unmatched, and the GDS top cell's box
+against the LEF size. A view that does not read back stops the target.
+``make handoff-bad`` plants a cut SPEF and an SDC that names a missing
+port, and must fail. ``HANDOFF_RUN`` names the run in the manifest.
 
-Cell flavours: the slice uses the kit's LVT and RVT cells. The top uses
-them too, and its last timing ECO swaps a few hundred cells to their SLVT
-twins (608 on top-final-22, 0.26% of the block's instances against the
-specification's 25%), so the top's netlist, GDS and timing need the kit's
-SLVT library as well.
+The Liberty models time every clock arc at the slew that the clock pin
+sees in use, and give each data input the 100 ps limit stated under Port
+timing. Cell flavours: the slice uses the kit's LVT and RVT cells, and the
+top uses them too with about 0.6% of its instances swapped to their SLVT
+twins, so the top's netlist, GDS and timing need the kit's SLVT library as
+well.
 
 The kit's register-file macro ships a typical timing view and no layout.
 Timing through a macro at SS and FF therefore carries a 10% derate and is

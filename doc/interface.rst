@@ -280,11 +280,15 @@ The ALU write is taken at every edge at which ``alu_wr_valid`` is high,
 except around a core reset and during a BIST test, where it is dropped as
 given under Resets and Memory BIST. A memory return is taken at every
 edge at which ``mem_wr_valid`` and ``mem_wr_ready`` are both high.
-``mem_wr_ready`` comes from a register. When a return is taken in a cycle
-in which an older return is held, it is low in the next cycle, and it stays
-low while two returns are held. Otherwise it is high. With one return
-held, returns to the other banks are therefore taken every second cycle,
-and each lands at its own W+3. The data of lane ``l`` is written only where mask bit ``l`` is 1.
+``mem_wr_ready`` comes from a register. Except around a core reset and
+during a BIST run, it is low in a cycle if two returns taken in earlier
+cycles both land after the edge that ends the next cycle, and high
+otherwise. For example, where an ALU write and a return to bank 0 are taken
+in cycle W and a return to bank 1 in W+1, ``mem_wr_ready`` is low in W+2
+and high in W+3. While a held return keeps losing its bank to ALU writes,
+returns to the other banks are therefore taken every second cycle, and each
+lands at its own W+3. The data of lane ``l`` is written only where mask bit
+``l`` is 1.
 A write with an all-zero mask changes no data but is still a write for the
 hazard rules.
 

@@ -130,12 +130,12 @@ registered in the slices. In W+1 the top maps it to a bank and row,
 arbitrates the memory return against the ALU write and decides whether the
 write is a pending row's result. The command crosses to the slices in W+2,
 and the row is written at the end of W+3. The ALU port has no ready, and
-the ALU write always takes its bank. A memory return that loses its bank waits
-in a two-deep holding stage, and a return to a free bank can pass one that
-is held. ``mem_wr_ready`` comes from a flop that is high while at most one
-return is in the holding stage after the edge. A return held for 16 cycles stops
-the sequence stage until it lands, so that a steady ALU stream cannot
-starve it.
+the ALU write always takes its bank. Every memory return enters a two-deep
+holding stage for its arbitration in W+1, and one that loses its bank stays
+there. A return to a free bank can pass one that is held. ``mem_wr_ready``
+comes from a flop that is high while at most one return is in the holding
+stage after the edge. A return held for 16 cycles stops the sequence stage
+until it lands, so that a steady ALU stream cannot starve it.
 
 The scoreboard bit of a row is set when a pass with that destination
 leaves the sequence stage. The write that answers it is recognized in

@@ -55,15 +55,16 @@ collector entries.
        within 48 cycles, and 1,000 cycles of both ports in one bank, every
        return landing once
    * - ``test=return_bypass``
-     - in 30 cases, a memory return held in bank 0 behind 14 ALU writes to
-       that bank, eight returns to banks 1 to 3 offered from the cycle after
-       it and each held until taken, and each of their rows read alone in the
-       cycle after its take: ``mem_wr_ready`` low in exactly the cycle after
-       each take made while the bank 0 return is held and high in every other
-       cycle, each return taken at the first edge at which it is offered with
-       ``mem_wr_ready`` high (every second cycle, the last one as the bank 0
-       return is granted), and each read delivered in cycle 6 with the
-       return's data, so every return lands at the third edge after its take
+     - in 30 cases, a memory return held in bank 0 behind 14 ALU writes to that
+       bank, eight returns to banks 1 to 3 offered from the cycle after it and
+       each kept on the port until taken, and each of their rows read alone in
+       the cycle after its take: ``mem_wr_ready`` low in exactly the cycle
+       after each of their takes made before the bank 0 return is granted and
+       high in every other cycle, each return taken at the first edge at which
+       it is offered with ``mem_wr_ready`` high (every second cycle, the last
+       one as the bank 0 return is granted), and each read delivered in cycle 6
+       with the return's data, so every return lands at the third edge after
+       its take
    * - ``test=pending_hold``
      - one source pending for 1,000 cycles behind back-to-back wave32 and then
        wave64 traffic, ``iss_ready`` falling, nothing passing the waiting pass

@@ -1529,10 +1529,10 @@ module seginus_vrf_tb;
   endtask
 
   // Returns to banks 1 to 3 behind a return held in bank 0, each row read in the cycle after
-  // its take. Every take beside the held return closes the port for the next cycle, so the
-  // returns are taken every second cycle, and each still lands at the third edge after its
-  // take, so no read meets a pending row. The last take comes as the bank 0 return is granted
-  // and leaves the port open.
+  // its take. Each take before the bank 0 return is granted closes the port for the next
+  // cycle, so the returns are taken every second cycle, and each still lands at the third edge
+  // after its take, so no read meets a pending row. The last take comes as the bank 0 return
+  // is granted and leaves the port open.
   int bypass_low_due;
   int bypass_low_seen;
   int bypass_ready_wrong;
@@ -1573,7 +1573,8 @@ module seginus_vrf_tb;
     held_until = start + alu_writes;
 
     // Takes and ready by the interface: each return is offered from the cycle after the take
-    // before it, and a take while the bank 0 return is held leaves ready low for one cycle
+    // before it, and a later take before the bank 0 return is granted leaves ready low for one
+    // cycle
     expect_take[0] = start;
     for (int k = 0; k < 8; k++) begin
       bit beside;
