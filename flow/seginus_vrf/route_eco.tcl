@@ -191,6 +191,14 @@ foreach marker $markers {
       utl::error FLW 774 "$type between $sources on $layer: only supply nets, and grid vias are cleared on $layer_name only"
     }
     utl::info FLW 788 "$type between $sources on $layer: the supply shape stays; [join [lmap net $signals {$net getName}]] routed again"
+    # Routed again over open ground, the net took the same via beside the slice's M6 strap
+    # in every round on run 29's top, so the marker's area on that layer is closed first
+    set keep_out [expr {int(0.2 * $dbu)}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {$mx1 - $keep_out}] [expr {$my1 - $keep_out}] [expr {$mx2 + $keep_out}] [expr {$my2 + $keep_out}]
+    utl::info FLW 789 [format "%s closed to routing from (%.3f, %.3f) to (%.3f, %.3f)" $layer \
+      [expr {($mx1 - $keep_out) / double($dbu)}] [expr {($my1 - $keep_out) / double($dbu)}] \
+      [expr {($mx2 + $keep_out) / double($dbu)}] [expr {($my2 + $keep_out) / double($dbu)}]]
     foreach net $signals {
       dict set signal_nets [$net getName] $net
     }
