@@ -447,11 +447,24 @@ Each stays listed here until it is fixed.
   hand after the Makefile gained the last ECO stage. The route recipe did
   not change, and the stamp had matched the committed inputs before the
   edit.
-- Flat timing across the hierarchy fails at SS on the path from the core
-  reset synchronizer into slice 7's registered reset (``rst_n_q``), which
-  sign-off passes with the slices timed by their views (-18.9 ps on
-  top-final-28, -32.1 ps on top-final-28L). Where the view and the flat
-  netlist part on that pin was not traced.
+- The slices' views take the setup and hold constraint of each data input
+  with a sharp edge at the pin. The top used to bring up to 639 ps there,
+  unchecked, and flat timing missed setup by 32.1 ps into slice 7's
+  ``rst_n_q`` behind 236.5 ps of slew (top-final-28L). The views now give
+  each data input a 100 ps slew limit, and up to it the slice's first
+  ``BUFx2`` is at most 26 ps slower at SS than the views allow, so setup
+  into the slices is optimistic by up to that much. Only flat timing sees
+  it.
+- The top's flow derates the slices' early arcs to 0.90, against
+  sign-off's 0.95, because the view launched ``bist_fail`` 11.6 ps later
+  than the flat netlist at FF on top-final-28L. That is a margin measured
+  on one path. Why the view's clock-to-output differs was not traced.
+- The last repair splits a slow routed wire with one repeater halfway and
+  routes both halves again, but no extraction checks the halves before
+  sign-off.
+- The routing ECO leaves its obstruction in the database, so a later route
+  of the top finds that area closed on that layer (0.6 by 0.5 um of M6
+  beside slice 3 on run 29's database).
 - ``test=return_bypass`` has 14 ALU writes to bank 0 in each case rather
   than 15. With returns taken every second cycle beside the held return, a
   15th write would let the held return land at the eighth return's own

@@ -580,6 +580,19 @@ area is the die. Records of each run are beside this file.
      - clean in 253 of 1,265 windows; routing clean
      - 122,253.6 um2
      - ``run26_28.rst``
+   * - slice-29, top-29 (run 29)
+     - 19a1518, from an empty folder
+     - both
+     - slice to GDS and sign-off; top through detailed route, then stopped
+       in the routing ECO, which routed one net into the same short in
+       every round
+     - slice +12.05; top -52.7 after the tree, -34.8 at global route
+     - 
+     - slice +2.88; top hold repair at global route, 3,163 buffers
+     - none
+     - top: one M6 short, ``net31204`` against a slice's VSS
+     - 122,253.6 um2
+     - ``run29.rst``
 
 Earlier results by target
 -------------------------

@@ -29,7 +29,7 @@ figures of each target.
 | mutants caught, all and control | at least 85% and 70% | top 90% and 90%, slice 90% and 75% | yes | top-final-28L and run 28 |
 | slice setup and hold, every mode at SS, TT and FF | no negative slack | setup +12.1 ps at SS, +159.8 ps at TT, +204.5 ps at FF, hold +2.88 ps at FF, +15.2 ps at TT, +33.4 ps at SS; `scan_en` now timed in shift (+5.43 ns) | yes | run 28, 95e236a |
 | top setup and hold, every mode at SS, TT and FF | no negative slack | setup +14.8 ps at SS, +85.1 ps at TT, +126.3 ps at FF; hold +4.89 ps at FF, +9.2 ps at TT, +14.2 ps at SS; `scan_en` now timed in shift (setup +1.35 ns at SS) | yes | top-final-28L, fe6b3b1 |
-| slew and capacitance, every mode and corner | at most 320 ps and 23.04 fF | slice met; top one pin over, `wire23578/A` at 349.3 ps (a repeater fed over 153 um along the north edge) | no, one pin at the top | top-final-28L, run 28 |
+| slew and capacitance, every mode and corner | at most 320 ps and 23.04 fF | slice met; top one pin over, `wire23578/A` at 349.3 ps (a pending row) | no, one pin at the top | top-final-28L, run 28 |
 | clock pin slew at TT | at most 60 ps | top 45.3 ps, slice 27.9 ps | yes | top-final-28L, run 28 |
 | port skew of `core_clk` port registers | at most 50 ps | top 29.6 ps at SS, 29.0 ps at TT, 29.2 ps at FF (port reference 539.1, 403.8 and 326.9 ps); slice 19.1 ps at SS | yes | top-final-28L, run 28 |
 | clock insertion and skew, whole `core_clk` domain, no derate | at most 600 ps and 100 ps | 581.3 ps and 80.6 ps at SS, 454.9 and 72.1 ps at TT, 384.7 and 79.5 ps at FF | yes | `make clock-domain` on top-final-28 |
@@ -46,70 +46,51 @@ figures of each target.
 | SLVT share | at most 25% of instances | 0.58% (1,365 of 236,914) | yes | `make slvt-share` on top-final-28L |
 | scan | full scan, every chain shifts | all 18 chains of the top with the slices' final netlists, and the slice's own two | yes | `make scan-top`, `make scan-slice` in run 28 |
 | four-state reset check | no unknown control output after reset | passes | yes | `make xcheck` in run 28 |
-| flat timing across the hierarchy | no negative slack in every mode at SS and FF | shift passes at SS; func and bist fail at SS (setup -32.1 ps, the core reset synchronizer into slice 7's registered reset) and every mode at FF (hold -2.0 ps, slice 4's `bist_fail` register into the top's) | no | `make flat-timing` on top-final-28L |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups | yes | run 28, 95e236a |
+| flat timing across the hierarchy | no negative slack in every mode at SS and FF | shift passes at SS; func and bist fail at SS (setup -32.1 ps, the core reset synchronizer into slice 7's registered reset) and every mode at FF (hold -2.0 ps, slice 4's `bist_fail` register into the top's); a pending row | no | `make flat-timing` on top-final-28L |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups (29 in run 29, the record compared, same figures) | yes | run 28, 95e236a; run 29, 19a1518 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 27 groups passing: electrical fails on one slew pin, LVS wells (`tool:`) open | no | top-final-28L, fe6b3b1 |
-| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | run 28 ended every step: slice SIGNOFF PASS once its bench was current, top SIGNOFF FAIL (hold -2.44 ps at FF and slew on 4 pins, which the last repair left for its net limit, and one routing spacing marker); run 27 from an empty folder was stopped at the top's detailed route | no | runs 27 and 28, 49ef32d and d23e6ac |
+| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | run 28 ended every step: slice SIGNOFF PASS once its bench was current, top SIGNOFF FAIL (hold -2.44 ps at FF and slew on 4 pins, which the last repair left for its net limit, and one routing spacing marker); run 27 from an empty folder was stopped at the top's detailed route; run 29 from an empty folder signed off the slice and was stopped in the top's routing ECO | no | runs 27 to 29, 49ef32d, d23e6ac and 19a1518 |
 
 ## Status
 
 The block is **not signed off**. The figures above are recorded at the
 commit that adds `runs/run26_28.rst`; the runs and commits are named in
-each row.
+each row. The slice is signed off (run 28, and again with the same
+figures in run 29). The top (top-final-28L) meets setup and hold in every
+mode and corner, port skew, the clock domain's limits and IR, and misses:
 
-Since the last record, two RTL faults were mended and the block laid out
-again with both:
+- slew at one pin, `wire23578/A` (349.3 ps against 320 ps), 153.6 um of M2
+  between two repeaters;
+- flat timing across the hierarchy: setup -32.1 ps at SS into slice 7's
+  registered reset, behind 236.5 ps of slew at the slice's pin, and hold
+  -2.0 ps at FF from slice 4's `bist_fail` register into the top's;
+- LVS wells, a `tool:` row with its evidence (`make well-taps`).
 
-- A memory return to a free bank no longer waits behind a return held in
-  another bank. The younger slot is granted when the older one loses its
-  bank, and `mem_wr_ready` falls for one cycle after a return is taken
-  beside a held one, as the interface now states. Keeping it high needed
-  the bank of the return taken in the same cycle, and that path into
-  `ready_q` missed setup by 97 ps on run 27's routed top.
-  `test=return_bypass` fails on the old arbiter and passes at 3, 4 and 6
-  collector entries.
-- Each clock domain reads the other's reset state through one flop of its
-  own clock, and the reset crossing asks for three stages.
+Each is a row of `signoff/pending` with its figure and cause, as is
+`make signoff` not yet ending in sign-off at the current head.
 
-Sign-off now times `scan_en` in the `shift` mode of both levels, takes
-power and drop over the bench's power-virus window, and signs off the drop
-at the bump alignment that the integration notes require (11 by 5 bumps,
-28 VDD and 27 VSS). The RTL changes came after the freeze declared at
-commit 9d416ee, for the two faults above.
+Since top-final-28L the flow has changed for each miss, and no routed top
+has been built with all of it yet (`runs/run29.rst`):
 
-The slice is signed off (run 28, SIGNOFF PASS, 28 groups). The top
-(top-final-28L) meets setup and hold in every mode and corner, port skew,
-the clock domain's limits and IR, and fails sign-off on:
+- the slices' timing views give every data input a 100 ps slew limit,
+  which the top's repair and sign-off now see (1,279 slice pins were over
+  100 ps on top-final-28L, 341 over the kit's 320 ps, and none was checked);
+- the top's flow derates the slices' early arcs to 0.90 for the hold
+  margin that the views lack;
+- the last repair puts a repeater halfway along a routed wire that still
+  misses the slew limit, and can be redone from the swap's database;
+- the routing ECO closes a supply short's area on its layer before the
+  signal net is routed again, after run 29's ECO routed one net into the
+  same short in every round.
 
-- slew at one pin, `wire23578/A` (349.3 ps against 320 ps), a repeater
-  that its driver reaches over 153 um along the north edge. The last
-  repair's slew repair left it.
-- LVS wells, a `tool:` row with its evidence (`make well-taps`), tried
-  again on top-final-28L with the same 2,272 wells.
-
-Flat timing across the hierarchy fails at SS by 32.1 ps on the path from
-the core reset synchronizer (`u_core_reset.stage[1]`) into slice 7's
-registered reset (`rst_n_q`), and at FF by 2.0 ps of hold from a slice's
-`bist_fail` register into the top's, both of which sign-off, timing the
-slices by their views, passes. Neither is traced.
-
-Run 28's own top (top-final-28) failed on hold at FF (-2.44 ps), slew on
-four pins and one spacing marker between the scan enable net of the last
-memory bus registers and VSS on M3. Its last repair had mended all but one
-slew pin with 339 changed nets, over the limit of 300, so the swapped
-database was kept. Commit fe6b3b1 raised the limit to 400, and the stage
-ran again on a copy of run 28's folder (top-final-28L).
-
-Open: the slew pin and flat timing above, which are failures and not
-pending rows, and in `signoff/pending` with their figures the LVS wells
-`tool:` row and `make signoff` from an empty `build/` at the current head
-ending in sign-off. Release 1.0 waits for a signed-off top, and
-`signoff run --release` was not run. `make handoff` ran on
-top-final-28L and run 28's slice (34 files, each read back, the manifest
-naming run28L at fe6b3b1); in run 28 the bad twin failed on both planted
-faults. Known weaknesses of the bench, the flow and the checks are listed
-in [doc/verification.rst](doc/verification.rst), where each stays until it
-is fixed.
+Run 29 (`make signoff` from an empty folder at 19a1518) signed off the
+slice and was stopped in the top's routing ECO. Run 30 continues at
+5a8c10e in its folder. Release 1.0 waits for a signed-off top, and
+`signoff run --release` was not run. `make handoff` ran on top-final-28L
+and run 28's slice (34 files, each read back, the manifest naming run28L
+at fe6b3b1). Known weaknesses of the bench, the flow and the checks are
+listed in [doc/verification.rst](doc/verification.rst), where each stays
+until it is fixed.
 
 ## Using the repository
 
@@ -143,7 +124,7 @@ Other targets:
 | `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `grt-top` | the top flow up to global routing |
 | `route-top` | detailed routing and the routing ECO, then the timing ECO (extraction, clock pins moved to nearer leaves, slew, setup and hold repair on the extracted parasitics, a fresh detailed route) and the routing ECO again |
 | `late-eco-top` | the late ECO on the routed database. Register clock pins far from their driver move to a nearer net of the same gated clock, and those nets are routed again. Then, after an extraction, cells of paths short of 15 ps of setup and drivers of nets over the slew limit take their SLVT twins, which have the same footprint and pins, under a hold guard and with no wire changed |
-| `last-eco-top` | the last repair with new cells (`flow/seginus_vrf_last.mk`): after an extraction of the swapped database, slew, capacitance and setup misses are repaired (setup to 20 ps), and only the nets that changed are routed again, over the kept wires; with more than 400 such nets the swapped database is kept |
+| `last-eco-top` | the last repair with new cells (`flow/seginus_vrf_last.mk`): after an extraction of the swapped database, slew, capacitance and setup misses are repaired (setup to 20 ps), a load still over the slew limit and over 40 um from its driver gets a repeater halfway, and only the nets that changed are routed again, over the kept wires; with more than 400 such nets the swapped database is kept. The stage starts from the swap's database (`5_10_late.odb`) when redone |
 | `final-top` | the top's GDS, netlist and SPEF, with the SLVT library and layout |
 | `placed-timing-top` | the placed top's setup before repair |
 | `bumps-top` | the bump feed points for the drop analysis (`signoff/seginus_vrf.bumps.toml`) |
