@@ -593,6 +593,20 @@ area is the die. Records of each run are beside this file.
      - top: one M6 short, ``net31204`` against a slice's VSS
      - 122,253.6 um2
      - ``run29.rst``
+   * - top-final-30 (run 30)
+     - 5a8c10e on run 29's folder
+     - ``seginus_vrf``
+     - routing ECO clean in one round, the ECO stages, finish; sign-off
+       stopped after LVS
+     - -58.86 extracted after detailed route, -14.27 after the swap,
+       +6.43 on the last repair's estimate; -5.3 at sign-off (SS, one
+       endpoint)
+     - -5.3 at sign-off
+     - met at sign-off; -3.5 in flat timing (FF)
+     - none
+     - routing ECO clean; DRC not run
+     - 122,253.6 um2
+     - ``run29.rst``
 
 Earlier results by target
 -------------------------

@@ -123,3 +123,90 @@ database after round 2 the round read::
 Run 30
 ------
 
+The slice's stages were kept. In the top's routing ECO the first round
+closed the same M6 area and cleared every marker::
+
+    [INFO FLW-0789] M6 closed to routing from (268.795, 135.622) to (269.386, 136.154)
+    [INFO FLW-0778] routing ECO done; 5_route.odb rewritten
+
+The ECO stages, against run 28's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 28
+     - Run 30
+   * - setup after detailed route, extracted (ps)
+     - -47.16
+     - -58.86
+   * - setup after the timing ECO's repair, on its estimate (ps)
+     - +0.91
+     - -30.90 (TNS -216.7 ps)
+   * - setup and hold after the timing ECO's fresh route, extracted (ps)
+     - -47.72, -2.44
+     - -68.55, -19.94
+   * - cells swapped to SLVT
+     - 1,332
+     - 2,142 (727 kept by the hold guard)
+   * - setup, setup TNS and slew misses after the swap
+     - +10.99 ps, 0, 348 on the swap's tighter limit
+     - -14.27 ps, -19.4 ps, 12
+
+The timing ECO's worst endpoint was the enable of
+``u_issue_seq.u_skid_gate.u_icg``. On the tree's placement estimate at
+SS, that gate's clock arrives 183 ps before its launching register's
+(``u_issue_seq.seq_high``), and the path missed by 46.7 ps there, with the
+memory return's slot data registers next (-31 ps, repeater chains from the
+east edge). The timing ECO routed every net again (1,285 changed), and its
+routing ECO ended clean after two rounds.
+
+The last repair on the swapped database::
+
+    [INFO FLW-0840] before the last repair: worst setup -14.27 ps, worst hold -19.94 ps, setup TNS -19.4 ps, 12 slew and capacitance misses
+    [INFO FLW-0840] after slew repair: worst setup -1.34 ps, worst hold -19.94 ps, setup TNS -1.3 ps, 0 slew and capacitance misses
+    [INFO FLW-0840] after setup repair: worst setup 6.43 ps, worst hold -19.94 ps, setup TNS 0.0 ps, 0 slew and capacitance misses
+    [INFO FLW-0840] after hold repair: worst setup 6.43 ps, worst hold 5.02 ps, setup TNS 0.0 ps, 0 slew and capacitance misses
+    [INFO FLW-0842] 365 nets changed by the repair, routed again over the kept wires
+    [INFO FLW-0844] last repair done; 0 routing violations; 5_route.odb rewritten
+
+``repair_design`` cleared every slew miss, so no wire was split. The
+finish's own report read setup +5.20 ps and hold -4.63 ps on the flow's
+constraints, whose hold includes the slices' 0.90 derate.
+
+The top's sign-off (top-final-30) had reached LVS when the session ended
+and the run was stopped, before IR, DRC and routing. Of the groups that
+had ended, every one passed but these::
+
+    PASS  electrical   19 of 19 items passed, 205 s
+    FAIL  slack        61 of 63 items passed, 207 s
+            fail setup/func/SS: -0.005313 ns (at least 0), mem_wr_data[171] to u_write_arb.g_slot[0].data[171]$_DFF_P_/D; 1 of 14296 endpoints miss, by 0.005313 ns in all
+            fail setup/bist/SS: -0.005313 ns (at least 0), mem_wr_data[171] to u_write_arb.g_slot[0].data[171]$_DFF_P_/D; 1 of 14296 endpoints miss, by 0.005313 ns in all
+    OPEN  lvs          6 of 7 items passed, 512 s
+
+So slew now passes at every pin, the slices' data pins included under
+their 100 ps limit, and hold is met at every corner. One memory return
+bit misses setup by 5.3 ps at SS.
+
+Flat timing still fails, now by more::
+
+    FLAT TIMING FAIL: mode func at SS, setup WNS -34.0 ps TNS -471.4 ps, hold WNS -2.3 ps TNS -5.7 ps
+    FLAT TIMING FAIL: mode func at FF, setup WNS 110.9 ps TNS 0.0 ps, hold WNS -3.5 ps TNS -11.5 ps
+
+The worst setup path runs from ``u_opsel_dist.dist_out_entry[0]`` through
+seven ``BUFx2`` repeaters into slice 7's ``out_entry_q[0]``, and reaches
+the slice pin with 56.2 ps of slew, inside the limit. The slew explains
+about 17 ps of the gap. The rest comes from sign-off's derates, 0.95
+early and 1.05 late: flat timing derates the slice's own data path behind
+the pin (four buffers, 122 ps) and its own clock tree to the register,
+while the view folds both into one setup constraint, which no derate
+touches. That is about 6 ps on the data and 12 ps on the clock here. Hold
+still misses by 3.5 ps at FF on the ``bist_fail`` registers, although the
+repair put a hold buffer (``hold36065``) on the worst of them. The views can carry the derates
+if they are written with them set, and the top's derates then left off
+the slices' own arcs; that was not tried.
+
+What was not run: the top's IR, DRC and routing groups, the record
+group, the clock domain, SLVT, counts, slice fit, scan and four-state
+checks, the port reference and the hand-off views, all of which ``make
+signoff`` would have run after the flat timing.
