@@ -89,8 +89,9 @@ slice and was stopped in the top's routing ECO. Run 30 (5a8c10e, in run
 after LVS: slew and hold pass there, one memory return bit misses setup by
 5.3 ps at SS, and flat timing still fails (setup -34.0 ps at SS into a
 slice, hold -3.5 ps at FF), which the record traces mostly to sign-off's
-derates, which the views' setup constraints do not carry. IR, DRC and
-routing of top-final-30 were not run, so its figures are not in the table. Release 1.0 waits for a signed-off top, and
+derates, which the views' setup constraints do not carry. Its IR passed
+(5.27 mV on VDD, 5.76 mV on VSS); DRC and routing were not finished, so
+its figures are not in the table. Release 1.0 waits for a signed-off top, and
 `signoff run --release` was not run. `make handoff` ran on top-final-28L
 and run 28's slice (34 files, each read back, the manifest naming run28L
 at fe6b3b1). Known weaknesses of the bench, the flow and the checks are
