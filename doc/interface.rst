@@ -281,14 +281,14 @@ except around a core reset and during a BIST test, where it is dropped as
 given under Resets and Memory BIST. A memory return is taken at every
 edge at which ``mem_wr_valid`` and ``mem_wr_ready`` are both high.
 ``mem_wr_ready`` comes from a register. Except around a core reset and
-during a BIST run, it is low in a cycle if two returns taken in earlier
-cycles both land after the edge that ends the next cycle, and high
-otherwise. For example, where an ALU write and a return to bank 0 are taken
-in cycle W and a return to bank 1 in W+1, ``mem_wr_ready`` is low in W+2
-and high in W+3. While a held return keeps losing its bank to ALU writes,
-returns to the other banks are therefore taken every second cycle, and each
-lands at its own W+3. The data of lane ``l`` is written only where mask bit
-``l`` is 1.
+from its fall in a BIST drain to the end of the test (Memory BIST), it is
+low in a cycle if two returns taken in earlier cycles both land after the
+edge that ends the next cycle, and high otherwise. For example, where an
+ALU write and a return to bank 0 are taken in cycle W and a return to bank
+1 in W+1, ``mem_wr_ready`` is low in W+2 and high in W+3. While a held
+return keeps losing its bank to ALU writes, returns to the other banks are
+therefore taken every second cycle, and each lands at its own W+3. The
+data of lane ``l`` is written only where mask bit ``l`` is 1.
 A write with an all-zero mask changes no data but is still a write for the
 hazard rules.
 
@@ -487,10 +487,10 @@ Memory BIST
 Writing ``START`` begins a run and clears ``DONE``, ``FAIL`` and the fail
 bits. It is ignored while a run is draining or running. The block first
 drains. ``iss_ready`` falls, passes already taken are delivered, and ALU
-writes are still taken. ``mem_wr_ready`` stays high until every pending row
-has its result, and then falls. Once every held return and write in flight
-has landed, the test runs. ``DRAINING`` is high during the drain, and
-``RUNNING`` during the test.
+writes are still taken. ``mem_wr_ready`` follows the rule under Writes
+until every pending row has its result, and then falls. Once every held
+return and write in flight has landed, the test runs. ``DRAINING`` is high
+during the drain, and ``RUNNING`` during the test.
 
 The test is a March C- over all 128 rows of all 64 macros at once at the
 core clock, with all-zeros and all-ones data. Each slice compares the data

@@ -247,7 +247,7 @@ scoreboard. It waits in the sequence stage while any of these holds:
 
 - its destination row is pending,
 - the arbitrate register is full and does not empty,
-- a BIST run is active (a drain only lowers ``iss_ready``),
+- the BIST test is running (``bist_active``, low in the drain),
 - a memory return has been held for 16 cycles.
 
 When the pass leaves, it sets its destination's scoreboard bit.

@@ -134,8 +134,10 @@ the ALU write always takes its bank. Every memory return enters a two-deep
 holding stage for its arbitration in W+1, and one that loses its bank stays
 there. A return to a free bank can pass one that is held. ``mem_wr_ready``
 comes from a flop that is high while at most one return is in the holding
-stage after the edge. A return held for 16 cycles stops the sequence stage
-until it lands, so that a steady ALU stream cannot starve it.
+stage after the edge. In a BIST drain the flop keeps this rule until no row
+is pending, and then stays low to the end of the test. A return held for 16
+cycles stops the sequence stage until it lands, so that a steady ALU stream
+cannot starve it.
 
 The scoreboard bit of a row is set when a pass with that destination
 leaves the sequence stage. The write that answers it is recognized in

@@ -370,6 +370,10 @@ Each stays listed here until it is fixed.
   idle block. The planted stuck-at-0 cell is first seen by the second
   element of the March, so no run shows that a fault seen only by the last
   reads reaches the fail bits.
+- From a BIST start to the end of the run, the bench does not hold
+  ``mem_wr_ready`` to the interface rule under Writes. ``test=bist_apb``
+  samples it once in the drain, high while a result is still owed, and once
+  during the test, low.
 - Each run uses one seed, and the random runs give about 170 passes that
   count for the latency figure, because conflicts and dependencies dominate.
 - The slice's timing views cannot follow the clock slew at their clock
