@@ -10,9 +10,10 @@ PROJECT_DIR := $(CURDIR)
 BUILD_DIR := $(PROJECT_DIR)/build
 
 # Slew limit in ps that the blocks' timing views put on each data input
-# (flow/common/view_slew_limit.tcl). Up to it, the slice's first BUFx2 is at most 26 ps
-# slower at SS than with the sharp edge that the views' constraints assume.
+# (flow/common/view_slew_limit.tcl), and the data transitions in ps at which their
+# setup and hold constraints are tabled with the derates (flow/common/view_margins.tcl)
 export VIEW_INPUT_SLEW := 100
+export VIEW_CHECK_SLEWS := 0 25 50 100 150
 
 # Kit and its run-time copies
 KIT_DIR := $(FLOW_HOME)/platforms/asap7

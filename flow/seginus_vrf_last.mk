@@ -7,6 +7,10 @@
 #   the next session repairs the same database again and routes that pin's net too
 # - where the repair changed the database, the routing ECO's rounds (route_eco.tcl) on
 #   what its route left
+# - a second pass of all three on the repaired database. The repair times its new nets
+#   on the placement's estimate: on run 30's top it read +6.4 ps of setup and +5.0 ps of
+#   hold, and the extraction after its route -5.3 ps and -4.6 ps. The second pass
+#   leaves the database as it is where nothing misses.
 # The stage has its own stamp and marker file, so that the route and late stages keep
 # theirs: it is redone when its inputs change or when late-eco-top has run again.
 
@@ -40,6 +44,18 @@ rm -f $(TOP_ACCESS_FILE) && \
 	  grep -q "FLW-084[134]" $(TOP_LOGS)/$(1).log
 endef
 
+# top_last_pass: extraction, repair and routing ECO logs
+define top_last_pass
+$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
+	    ECO_SPEF=$(TOP_RESULTS)/5_11_last.spef \
+	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=$(1) && \
+	  grep -q "FLW-0790" $(TOP_LOGS)/$(1).log && \
+	  $(call top_last_eco,$(2)) && \
+	  if grep -q "FLW-0844" $(TOP_LOGS)/$(2).log; then \
+	    $(call top_route_eco,$(3)); \
+	  fi
+endef
+
 .PHONY: last-eco-top
 last-eco-top: late-eco-top
 	$(call top_cache,restore,last,$(TOP_LAST_INPUTS)) || rm -f $(TOP_LAST_DONE)
@@ -49,14 +65,8 @@ last-eco-top: late-eco-top
 	  else \
 	    cp $(TOP_LATE_ODB) $(TOP_RESULTS)/5_route.odb; \
 	  fi && \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) 'ASAP7_USE_VT=$(TOP_FINAL_VT)' run \
-	    ECO_SPEF=$(TOP_RESULTS)/5_11_last.spef \
-	    RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_last_extract && \
-	  grep -q "FLW-0790" $(TOP_LOGS)/5_11_last_extract.log && \
-	  $(call top_last_eco,5_12_last_eco) && \
-	  if grep -q "FLW-0844" $(TOP_LOGS)/5_12_last_eco.log; then \
-	    $(call top_route_eco,5_13_route_eco); \
-	  fi && \
+	  $(call top_last_pass,5_11_last_extract,5_12_last_eco,5_13_route_eco) && \
+	  $(call top_last_pass,5_14_last_extract,5_15_last_eco,5_16_route_eco) && \
 	  rm -f $(TOP_KLAYOUT_TECH) && \
 	  touch $(TOP_LAST_DONE); \
 	fi

@@ -40,6 +40,8 @@ set_clock_latency -source 0 [all_clocks]
 set_input_transition $::env(ABSTRACT_CLOCK_SLEW) [get_ports clk]
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name ${design}_$corner $::env(ABSTRACT_DIR)/${design}_$corner.lib
+source $::env(PROJECT_DIR)/flow/common/view_margins.tcl
+view_margins $::env(ABSTRACT_DIR)/${design}_$corner.lib $::env(VIEW_CHECK_SLEWS)
 source $::env(PROJECT_DIR)/flow/common/view_slew_limit.tcl
 view_slew_limit $::env(ABSTRACT_DIR)/${design}_$corner.lib $::env(VIEW_INPUT_SLEW) clk
 
