@@ -107,10 +107,12 @@ to which the ALU lanes and the load/store unit balance their trees on the
 same spine. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input
 and 4 fF on every output.
 
-The Liberty views give every data input a slew limit of 100 ps. Their setup
-and hold constraints assume a sharp edge at the pin. At 100 ps the first
-cell inside is up to 26 ps slower at SS, which the setup constraints leave
-out, so inputs near their budget should arrive with a sharper edge.
+The Liberty views give every data input a slew limit of 100 ps. Each setup
+and hold constraint is a table over the transition at the data pin (0, 25,
+50, 100 and 150 ps) and already carries the block's own 5% derates, early
+and late, and the macros' 10%. A parent's derates therefore belong on the
+views' delay arcs only, which is what ``set_timing_derate`` without
+``-cell_check`` does.
 
 .. list-table:: ``core_clk`` at the block's clock pin ``clk``, without
    derate, on top-final-28L with run 28's slice

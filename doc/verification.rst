@@ -451,21 +451,23 @@ Each stays listed here until it is fixed.
   hand after the Makefile gained the last ECO stage. The route recipe did
   not change, and the stamp had matched the committed inputs before the
   edit.
-- The slices' views take the setup and hold constraint of each data input
-  with a sharp edge at the pin. The top used to bring up to 639 ps there,
-  unchecked, and flat timing missed setup by 32.1 ps into slice 7's
-  ``rst_n_q`` behind 236.5 ps of slew (top-final-28L). The views now give
-  each data input a 100 ps slew limit, and up to it the slice's first
-  ``BUFx2`` is at most 26 ps slower at SS than the views allow, so setup
-  into the slices is optimistic by up to that much. Only flat timing sees
-  it.
+- The writer of the timing views sets the SDC's derates aside and takes each
+  input with a sharp edge, and a parent never derates a check arc. Flat
+  timing on top-final-30 missed setup by 34.0 ps at SS into slice 7's
+  ``out_entry_q[0]``, where the scalar views left at least 5.2 ps on every
+  slice input. The views now table each setup and hold constraint over the
+  data pin's transition, shifted at each point by what the derates and that
+  edge change in the slice's own slack from the pin
+  (flow/common/view_margins.tcl), which also checks every constraint
+  against that slack. On top-final-30 the tabled views give -32.2 ps on the
+  same pin.
 - The top's flow derates the slices' early arcs to 0.90, against
   sign-off's 0.95, because the view launched ``bist_fail`` 11.6 ps later
   than the flat netlist at FF on top-final-28L. That is a margin measured
   on one path. Why the view's clock-to-output differs was not traced.
-- The last repair splits a slow routed wire with one repeater halfway and
-  routes both halves again, but no extraction checks the halves before
-  sign-off.
+- The last repair runs twice, the second time on the extraction of the
+  first one's route, but what the second pass changes is first extracted
+  by sign-off.
 - The routing ECO leaves its obstruction in the database, so a later route
   of the top finds that area closed on that layer (0.6 by 0.5 um of M6
   beside slice 3 on run 29's database).
