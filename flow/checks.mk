@@ -234,3 +234,27 @@ PIN_RUN ?= the current build
 pin-map:
 	PIN_DB=$(CHECK_TOP_DB) PIN_MAP=doc/pin_map.rst PIN_RUN="$(PIN_RUN)" \
 	  openroad -no_splash -exit scripts/pin_map.tcl
+
+# Tabled, derated view constraints (flow/common/view_margins.tcl) on a two-register
+# block. view-margins-bad moves one written setup value first and must fail.
+VIEW_MARGINS_DIR := $(CHECKS_DIR)/view_margins
+VIEW_MARGINS_ENV = CHECK_TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	CHECK_CELL_LEF=$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	CHECK_INVBUF_LIB=$(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	CHECK_SEQ_LIB=$(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+.PHONY: view-margins view-margins-bad
+view-margins:
+	@mkdir -p $(VIEW_MARGINS_DIR)
+	@$(VIEW_MARGINS_ENV) CHECK_BAD=0 CHECK_OUT=$(VIEW_MARGINS_DIR)/block.lib \
+	  openroad -no_splash -exit scripts/view_margins_check.tcl > $(VIEW_MARGINS_DIR)/good.log 2>&1; \
+	  grep -h "^view_margins\|^VIEW MARGINS" $(VIEW_MARGINS_DIR)/good.log; \
+	  grep -q "^VIEW MARGINS PASS" $(VIEW_MARGINS_DIR)/good.log
+
+view-margins-bad:
+	@mkdir -p $(VIEW_MARGINS_DIR)
+	@$(VIEW_MARGINS_ENV) CHECK_BAD=1 CHECK_OUT=$(VIEW_MARGINS_DIR)/block_bad.lib \
+	  openroad -no_splash -exit scripts/view_margins_check.tcl > $(VIEW_MARGINS_DIR)/bad.log 2>&1; \
+	  grep -h "^VIEW MARGINS" $(VIEW_MARGINS_DIR)/bad.log; \
+	  grep -q "^VIEW MARGINS FAIL: .*disagree" $(VIEW_MARGINS_DIR)/bad.log && \
+	  echo "VIEW MARGINS BAD INPUT: failed as it must"

@@ -37,6 +37,12 @@ record xcheck $?
 make --no-print-directory xcheck-bad > build/ci/xcheck_bad_input.log 2>&1
 record xcheck_bad_input $?
 
+make --no-print-directory view-margins > build/ci/view_margins.log 2>&1
+record view_margins $?
+
+make --no-print-directory view-margins-bad > build/ci/view_margins_bad_input.log 2>&1
+record view_margins_bad_input $?
+
 wait "$slice_job"
 record slice_flow $?
 

@@ -55,7 +55,7 @@ top_signoff_result() {
 }
 
 # The project's own checks, and each seen to fail on its bad input
-for check in flat-timing clock-domain slvt-share counts slice-fit scan-slice scan-top xcheck; do
+for check in flat-timing clock-domain slvt-share counts slice-fit scan-slice scan-top xcheck view-margins; do
   step "$check" make --no-print-directory "$check"
   step "$check-bad" make --no-print-directory "$check-bad"
 done

@@ -110,6 +110,8 @@ checkout:
   database with planted faults, where it must fail
 - the four-state reset simulation in Icarus (`make xcheck`), and the same
   check on RTL with a reset removed, where it must fail
+- the tabled view constraints on a two-register block (`make
+  view-margins`), and again with one written value moved, where it must fail
 - the placed slice's views and synthesis of the top against them, then
   `signoff run --early` on the top's netlist
 
@@ -134,7 +136,7 @@ Other targets:
 | `final-top` | the top's GDS, netlist and SPEF, with the SLVT library and layout |
 | `placed-timing-top` | the placed top's setup before repair |
 | `bumps-top` | the bump feed points for the drop analysis (`signoff/seginus_vrf.bumps.toml`) |
-| `flat-timing`, `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`, `scan-top`, `xcheck`, `well-taps` | the project's own checks, each with a `-bad` twin that must fail (`well-taps` runs after the top's sign-off) |
+| `flat-timing`, `clock-domain`, `slvt-share`, `counts`, `slice-fit`, `scan-slice`, `scan-top`, `xcheck`, `view-margins`, `well-taps` | the project's own checks, each with a `-bad` twin that must fail (`well-taps` runs after the top's sign-off) |
 | `port-reference` | the top's `core_clk` port reference at each corner |
 | `pictures` (`picture-slice`, `picture-slice-final`, `picture-top`, `picture-top-final`) | layout pictures, drawn from the databases in `build/` or in the folders named by `PICTURE_TOP` and `PICTURE_SLICE` |
 | `pin-map` | the top's pin map for the integration notes (`doc/pin_map.rst`) |
