@@ -12,9 +12,17 @@ read_spef $::env(HANDOFF_SPEF)
 set abstract_view 1
 proc ::set_driving_cell {args} {}
 set clock_tree_built 1
+
+# The writer sets every port delay aside, and view_margins sets its own input delays,
+# which OpenSTA cannot do over one with a reference pin: the constraints' port delays
+# are left out of this session.
+rename ::set_input_delay ::handoff_set_input_delay
+proc ::set_input_delay {args} {}
 foreach sdc $::env(HANDOFF_SDC) {
   read_sdc $sdc
 }
+rename ::set_input_delay {}
+rename ::handoff_set_input_delay ::set_input_delay
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -7,15 +7,18 @@
 # slack from the pin. The session must hold the SDC that wrote the view, and the view
 # file must be as written.
 
-proc view_pin_slacks {pins clock delay_type} {
+proc view_pin_slacks {pins clock} {
   set slacks [dict create]
   foreach pin $pins {
     set name [get_full_name $pin]
     foreach edge {rise fall} {
-      set ends [find_timing_paths -${edge}_from $pin -to $clock -path_delay $delay_type \
-                  -group_path_count 1 -endpoint_path_count 1]
-      if {[llength $ends] > 0} {
-        dict set slacks $name $edge [get_property [lindex $ends 0] slack]
+      foreach end [find_timing_paths -${edge}_from $pin -to $clock -path_delay min_max \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        set check [expr {[$end min_max] eq "max" ? "setup" : "hold"}]
+        set slack [get_property $end slack]
+        if {![dict exists $slacks $check $name $edge] || $slack < [dict get $slacks $check $name $edge]} {
+          dict set slacks $check $name $edge $slack
+        }
       }
     }
   }
@@ -31,37 +34,67 @@ proc view_margins {path slews} {
     }
   }
 
+  # Pins with a check to each clock port in the written view
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set checked [dict create]
+  set pin ""
+  set related ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line] && $pin ne ""} {
+      dict set checked $related $pin 1
+    }
+  }
+  set ports [dict create]
+  foreach input $inputs {
+    dict set ports [get_full_name $input] $input
+  }
+
   # Each input launched at its clock's ideal edge, and no output checked
   unset_input_delay $inputs
   unset_output_delay [all_outputs]
 
   # Derated slacks at each transition, and the underated ones at a sharp edge
   set slacks [dict create]
-  dict for {port clock} $clock_ports {
-    unset_input_delay $inputs
-    set_input_delay 0 -clock $clock $inputs
-    foreach slew $slews {
-      set_input_transition $slew $inputs
-      dict set slacks $port hold $slew [view_pin_slacks $inputs [get_clocks $clock] min]
-      dict set slacks $port setup $slew [view_pin_slacks $inputs [get_clocks $clock] max]
+  foreach state {derated sharp} {
+    if {$state eq "sharp"} {
+      unset_timing_derate
+      set state_slews {0}
+    } else {
+      set state_slews $slews
     }
-  }
-  unset_timing_derate
-  dict for {port clock} $clock_ports {
-    unset_input_delay $inputs
-    set_input_delay 0 -clock $clock $inputs
-    set_input_transition 0 $inputs
-    dict set slacks $port hold sharp [view_pin_slacks $inputs [get_clocks $clock] min]
-    dict set slacks $port setup sharp [view_pin_slacks $inputs [get_clocks $clock] max]
+    dict for {port clock} $clock_ports {
+      if {![dict exists $checked $port]} {
+        continue
+      }
+      set pins {}
+      foreach name [dict keys [dict get $checked $port]] {
+        if {![dict exists $ports $name]} {
+          error "$path: $name has a check to $port but is no data input"
+        }
+        lappend pins [dict get $ports $name]
+      }
+      unset_input_delay $inputs
+      set_input_delay 0 -clock $clock $inputs
+      foreach slew $state_slews {
+        set_input_transition $slew $inputs
+        set key [expr {$state eq "sharp" ? "sharp" : $slew}]
+        dict for {check values} [view_pin_slacks $pins [get_clocks $clock]] {
+          dict set slacks $port $check $key $values
+        }
+      }
+    }
   }
 
   # Each scalar becomes a table. The written value plus the sharp, underated slack
   # is the same for every pin of a clock and check (the period less the setup
   # uncertainty, or less the hold uncertainty), which shows that the two agree.
   set index [join [lmap slew $slews { format %.1f $slew }] ", "]
-  set file [open $path]
-  set lines [split [read $file] "\n"]
-  close $file
   set out {}
   set pin ""
   set related ""
