@@ -24,9 +24,10 @@ TOP_LAST_INPUTS := flow/seginus_vrf_last.mk $(TOP_DIR)/last_eco.tcl $(TOP_DIR)/r
 # may route again
 TOP_LAST_SETUP_MARGIN ?= 20
 TOP_LAST_NET_LIMIT ?= 400
-# A load over the slew limit after the repair, this far in um from its driver, gets a
-# repeater halfway
+# A load over the slew limit after the repair, or over TOP_LAST_SPLIT_SLEW ps on a setup
+# path below the margin, this far in um from its driver, gets a repeater halfway
 TOP_LAST_SPLIT_UM ?= 40
+TOP_LAST_SPLIT_SLEW ?= 150
 TOP_LAST_SPLIT_CELL ?= BUFx16f_ASAP7_75t_L
 
 define top_last_eco
@@ -36,7 +37,7 @@ rm -f $(TOP_ACCESS_FILE) && \
 	      ECO_SPEF=$(TOP_RESULTS)/5_11_last.spef ECO_ACCESS_FILE=$(TOP_ACCESS_FILE) \
 	      ECO_LAST_SETUP_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	      ECO_LAST_NET_LIMIT=$(TOP_LAST_NET_LIMIT) ECO_LAST_SPLIT_UM=$(TOP_LAST_SPLIT_UM) \
-	      ECO_LAST_SPLIT_CELL=$(TOP_LAST_SPLIT_CELL) \
+	      ECO_LAST_SPLIT_CELL=$(TOP_LAST_SPLIT_CELL) ECO_LAST_SPLIT_SLEW=$(TOP_LAST_SPLIT_SLEW) \
 	      RUN_SCRIPT=$(PROJECT_DIR)/flow/seginus_vrf/last_eco.tcl RUN_LOG_NAME_STEM=$(1); \
 	    grep -q "FLW-0782" $(TOP_LOGS)/$(1).log || break; \
 	    cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).round$$round.log; \

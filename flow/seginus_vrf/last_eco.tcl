@@ -89,21 +89,41 @@ if {$electrical > 0} {
 # wire whose extraction misses the slew limit behind a strong driver (top-final-28L:
 # 153 um of M2 from a BUFx16f to the next repeater, 349 ps at sign-off). Each load still
 # over the limit and over ECO_LAST_SPLIT_UM from its driver takes a repeater halfway,
-# and both halves are routed again.
+# and both halves are routed again. So does each such load on a setup path below the
+# margin with more than ECO_LAST_SPLIT_SLEW of slew, which repair_timing leaves too
+# (top-final-30: a BUFx16f's wire to a write slot's data register, 190 ps at the D pin
+# and 63 ps of wire delay, on the top's only setup miss).
+set slow_pins {}
 unset_case_analysis [get_ports test_mode]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
 set_case_analysis 0 [get_ports test_mode]
-set slow_loads [dict create]
 foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      lappend slow_pins $pin
+    }
+  }
+}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin] {
+  foreach pin [[$end path] pins] {
+    if {[$pin instance] ne "NULL" && [get_property $pin direction] eq "input" \
+          && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::env(ECO_LAST_SPLIT_SLEW)} {
+      lappend slow_pins $pin
+    }
+  }
+}
+set slow_loads [dict create]
+set seen [dict create]
+foreach pin $slow_pins {
+  set pin_name [get_full_name $pin]
+  if {[dict exists $seen $pin_name] || [get_property $pin direction] ne "input"} {
     continue
   }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    continue
-  }
+  dict set seen $pin_name 1
   set net [get_nets -of_objects $pin]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {[llength $driver] != 1} {
@@ -132,7 +152,7 @@ dict for {net_name loads} $slow_loads {
   insert_buffer -buffer_cell $::env(ECO_LAST_SPLIT_CELL) -net [get_nets $net_name] \
     -load_pins [lmap load $loads {lindex $load 0}] -location [list $x $y] \
     -buffer_name last_split$split -net_name last_split_net$split
-  utl::info FLW 845 [format "%s: %d loads over the slew limit, repeater last_split%d at (%.1f, %.1f)" \
+  utl::info FLW 845 [format "%s: %d slow loads, repeater last_split%d at (%.1f, %.1f)" \
     $net_name $count $split $x $y]
 }
 if {$split > 0} {
