@@ -132,7 +132,7 @@ Other targets:
 | `synth-top`, `floorplan-top`, `place-top`, `cts-top`, `grt-top` | the top flow up to global routing |
 | `route-top` | detailed routing and the routing ECO, then the timing ECO (extraction, clock pins moved to nearer leaves, slew, setup and hold repair on the extracted parasitics, a fresh detailed route) and the routing ECO again |
 | `late-eco-top` | the late ECO on the routed database. Register clock pins far from their driver move to a nearer net of the same gated clock, and those nets are routed again. Then, after an extraction, cells of paths short of 15 ps of setup and drivers of nets over the slew limit take their SLVT twins, which have the same footprint and pins, under a hold guard and with no wire changed |
-| `last-eco-top` | the last repair with new cells (`flow/seginus_vrf_last.mk`): after an extraction of the swapped database, slew, capacitance and setup misses are repaired (setup to 20 ps), a load still over the slew limit and over 40 um from its driver gets a repeater halfway, and only the nets that changed are routed again, over the kept wires; with more than 400 such nets the swapped database is kept. The stage starts from the swap's database (`5_10_late.odb`) when redone |
+| `last-eco-top` | the last repair with new cells (`flow/seginus_vrf_last.mk`), in two passes, each after an extraction of the database before it: slew, capacitance and setup misses are repaired (setup to 20 ps), a load still over the slew limit, or over 150 ps on a setup path below the margin, and over 40 um from its driver gets a repeater halfway, and only the nets that changed are routed again, over the kept wires; with more than 400 such nets the database is kept. The stage starts from the swap's database (`5_10_late.odb`) when redone |
 | `final-top` | the top's GDS, netlist and SPEF, with the SLVT library and layout |
 | `placed-timing-top` | the placed top's setup before repair |
 | `bumps-top` | the bump feed points for the drop analysis (`signoff/seginus_vrf.bumps.toml`) |
