@@ -107,12 +107,17 @@ to which the ALU lanes and the load/store unit balance their trees on the
 same spine. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input
 and 4 fF on every output.
 
-The Liberty views give every data input a slew limit of 100 ps. Each setup
-and hold constraint is a table over the transition at the data pin (0, 25,
-50, 100 and 150 ps) and already carries the block's own 5% derates, early
-and late, and the macros' 10%. A parent's derates therefore belong on the
-views' delay arcs only, which is what ``set_timing_derate`` without
-``-cell_check`` does.
+The Liberty views give every data input a slew limit of 100 ps. A parent's
+derates apply to a view's delay arcs only, which is what
+``set_timing_derate`` without ``-cell_check`` does, and not to its setup
+and hold constraints. The top's views take each constraint as a scalar,
+with a sharp edge at the pin and without the block's 5% derates, so these
+checks are optimistic and the block's inputs should be timed with margin.
+For comparison, the slice's own views, which the top was built and signed
+off with, table each constraint over the data pin's transition (0, 25, 50,
+100 and 150 ps) with the derates. There the derates alone moved the setup
+constraints at SS by 18 to 34 ps, and a 100 ps edge by a further 30 to 35
+ps.
 
 .. list-table:: ``core_clk`` at the block's clock pin ``clk``, without
    derate, on top-final-28L with run 28's slice

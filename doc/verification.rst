@@ -461,6 +461,11 @@ Each stays listed here until it is fixed.
   (flow/common/view_margins.tcl), which also checks every constraint
   against that slack. On top-final-30 the tabled views give -32.2 ps on the
   same pin.
+- The top's hand-off Liberty keeps scalar, underated setup and hold
+  constraints taken with a sharp edge. Tabling them as the slice's took 84
+  minutes at SS on top-final-30, and the check then stopped it: the
+  ``pclk`` setup constraints disagreed with the top's own slack by up to
+  4 ns. The cause was not traced.
 - The top's flow derates the slices' early arcs to 0.90, against
   sign-off's 0.95, because the view launched ``bist_fail`` 11.6 ps later
   than the flat netlist at FF on top-final-28L. That is a margin measured

@@ -56,11 +56,16 @@ handoff-views-%: platform macro-views $(SEQ_LIB_FILES)
 	cp $(handoff_results_$*)/6_final.spef $(HANDOFF)/$*/$*.spef
 	$(call handoff_session,$*,handoff_views,views_$*)
 
-# Timing model at a corner, one session each
+# Timing model at a corner, one session each. The slice's setup and hold constraints
+# are tabled with its derates (flow/common/view_margins.tcl). The top's stay scalar and
+# underated: tabling them took 84 minutes at SS on top-final-30 and then stopped, the
+# pclk setup constraints disagreeing with the top's own slack by up to 4 ns.
+handoff_margins_vrf_slice := 1
+handoff_margins_seginus_vrf := 0
 define handoff_liberty
 $(call handoff_session,$(1),handoff_liberty,liberty_$(1)_$(2),HANDOFF_LIBS="$(call handoff_libs,$(1),$(2))" \
 	  HANDOFF_SDC=$(handoff_model_sdc_$(1)) HANDOFF_CLOCK_SLEWS="$(handoff_slews_$(1)_$(2))" \
-	  HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(2).lib)
+	  HANDOFF_MARGINS=$(handoff_margins_$(1)) HANDOFF_OUT=$(HANDOFF)/$(1)/$(1)_$(2).lib)
 endef
 
 handoff-liberty-vrf_slice-%: handoff-views-vrf_slice

@@ -32,7 +32,9 @@ dict for {port slew} $::env(HANDOFF_CLOCK_SLEWS) {
   set_input_transition $slew [get_ports $port]
 }
 write_timing_model -library_name [file rootname [file tail $::env(HANDOFF_OUT)]] $::env(HANDOFF_OUT)
-source flow/common/view_margins.tcl
-view_margins $::env(HANDOFF_OUT) $::env(VIEW_CHECK_SLEWS)
+if {$::env(HANDOFF_MARGINS)} {
+  source flow/common/view_margins.tcl
+  view_margins $::env(HANDOFF_OUT) $::env(VIEW_CHECK_SLEWS)
+}
 source flow/common/view_slew_limit.tcl
 view_slew_limit $::env(HANDOFF_OUT) $::env(VIEW_INPUT_SLEW) [dict keys $::env(HANDOFF_CLOCK_SLEWS)]
