@@ -476,6 +476,12 @@ Each stays listed here until it is fixed.
 - The routing ECO leaves its obstruction in the database, so a later route
   of the top finds that area closed on that layer (0.6 by 0.5 um of M6
   beside slice 3 on run 29's database).
+- Nothing keeps the top's cells clear of a slice's side edge. On run 31's
+  top a clock buffer stood 0.97 um from slice 3's east edge under a column
+  of VDD vias, and the routing ECO shorted its output net to the next of
+  the slice's M6 supply pins in each of its eight rounds. Closing M6 along
+  the whole edge, tried on a copy, moved the short to M3 at the slice's
+  corner.
 - ``test=return_bypass`` has 14 ALU writes to bank 0 in each case rather
   than 15. With returns taken every second cycle beside the held return, a
   15th write would let the held return land at the eighth return's own

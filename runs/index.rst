@@ -607,6 +607,19 @@ area is the die. Records of each run are beside this file.
      - routing ECO clean; DRC not run
      - 122,253.6 um2
      - ``run29.rst``
+   * - slice-31, top-31 (run 31)
+     - 07f814f, then fea801a, from an empty folder
+     - both
+     - slice to GDS, sign-off and the release bars; top with the tabled
+       views through detailed route, then stopped in the routing ECO,
+       which shorted one clock net to slice 3's edge in every round
+     - slice +12.05; top -49.9 after the tree, -65.6 at global route
+     - 
+     - slice +2.88; top -43.5 at global route, repair stopped (RSZ-0064)
+     - none
+     - top: a clock net against slice 3's M6 supply pins
+     - 122,253.6 um2
+     - ``run31.rst``
 
 Earlier results by target
 -------------------------

@@ -47,56 +47,60 @@ figures of each target.
 | scan | full scan, every chain shifts | all 18 chains of the top with the slices' final netlists, and the slice's own two | yes | `make scan-top`, `make scan-slice` in run 28 |
 | four-state reset check | no unknown control output after reset | passes | yes | `make xcheck` in run 28 |
 | flat timing across the hierarchy | no negative slack in every mode at SS and FF | shift passes at SS; func and bist fail at SS (setup -32.1 ps, the core reset synchronizer into slice 7's registered reset) and every mode at FF (hold -2.0 ps, slice 4's `bist_fail` register into the top's); a pending row | no | `make flat-timing` on top-final-28L |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups (29 in run 29, the record compared, same figures) | yes | run 28, 95e236a; run 29, 19a1518 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 groups (29 in runs 29 and 31, the record compared, same figures; the release bars pass in run 31) | yes | run 28, 95e236a; run 29, 19a1518; run 31, fea801a |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 27 groups passing: electrical fails on one slew pin, LVS wells (`tool:`) open | no | top-final-28L, fe6b3b1 |
-| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | run 28 ended every step: slice SIGNOFF PASS once its bench was current, top SIGNOFF FAIL (hold -2.44 ps at FF and slew on 4 pins, which the last repair left for its net limit, and one routing spacing marker); run 27 from an empty folder was stopped at the top's detailed route; run 29 from an empty folder signed off the slice and was stopped in the top's routing ECO | no | runs 27 to 29, 49ef32d, d23e6ac and 19a1518 |
+| `make signoff` from a clean checkout | every level to GDS and signed off, the project's checks passing | run 28 ended every step: slice SIGNOFF PASS once its bench was current, top SIGNOFF FAIL (hold -2.44 ps at FF and slew on 4 pins, which the last repair left for its net limit, and one routing spacing marker); run 27 from an empty folder was stopped at the top's detailed route; runs 29 and 31 from an empty folder signed off the slice and stopped in the top's routing ECO | no | runs 27 to 31, 49ef32d, d23e6ac, 19a1518 and fea801a |
 
 ## Status
 
-The block is **not signed off**. The figures above are recorded at the
-commit that adds `runs/run26_28.rst`; the runs and commits are named in
-each row. The slice is signed off (run 28, and again with the same
-figures in run 29). The top (top-final-28L) meets setup and hold in every
-mode and corner, port skew, the clock domain's limits and IR, and misses:
+The block is **not signed off**, and release 1.0 has not been made. The
+table's figures come from top-final-28L and run 28's slice, each row
+naming its run and commit, and are recorded at the commit that adds
+`runs/run26_28.rst`.
 
-- slew at one pin, `wire23578/A` (349.3 ps against 320 ps), 153.6 um of M2
-  between two repeaters;
-- flat timing across the hierarchy: setup -32.1 ps at SS into slice 7's
-  registered reset, behind 236.5 ps of slew at the slice's pin, and hold
-  -2.0 ps at FF from slice 4's `bist_fail` register into the top's;
-- LVS wells, a `tool:` row with its evidence (`make well-taps`).
+Closed:
 
-Each is a row of `signoff/pending` with its figure and cause, as is
-`make signoff` not yet ending in sign-off at the current head.
+- the slice: SIGNOFF PASS in runs 28, 29 and 31 with the same figures,
+  and in run 31 the release bars too (`signoff run --release`);
+- the interface's rule for `mem_wr_ready`, now the same in a BIST drain as
+  outside it until no row is pending.
 
-Since top-final-28L the flow has changed for each miss, and no routed top
-has been built with all of it yet (`runs/run29.rst`):
+Open, each a row of `signoff/pending` with its figure and cause:
 
-- the slices' timing views give every data input a 100 ps slew limit,
-  which the top's repair and sign-off now see (1,279 slice pins were over
-  100 ps on top-final-28L, 341 over the kit's 320 ps, and none was checked);
-- the top's flow derates the slices' early arcs to 0.90 for the hold
-  margin that the views lack;
-- the last repair puts a repeater halfway along a routed wire that still
-  misses the slew limit, and can be redone from the swap's database;
-- the routing ECO closes a supply short's area on its layer before the
-  signal net is routed again, after run 29's ECO routed one net into the
-  same short in every round.
+- the top's sign-off. No top built at the current head has been signed
+  off. Run 31 (`make signoff` from an empty folder, `runs/run31.rst`)
+  signed off the slice and stopped in the top's routing ECO, whose rounds
+  shorted one clock net to the next of slice 3's M6 supply pins each time.
+  Its global route had read -65.6 ps of setup, against -34.8 ps in run 29.
+  top-final-30 (run 30) missed setup by 5.3 ps at SS on one memory return
+  bit;
+- flat timing across the hierarchy: setup -34.0 ps at SS into slice 7 and
+  hold -3.5 ps at FF on top-final-30. The slices' views now carry the
+  derates and the data pin's slew in their setup and hold tables, which on
+  top-final-30 gave -32.2 ps on that pin where flat timing gave -34.0 ps,
+  so the top's repair sees these misses. No top built with them has been
+  measured;
+- LVS wells, a `tool:` row with its evidence (`make well-taps`);
+- slew at one pin of top-final-28L (`wire23578/A`, 349.3 ps), which passes
+  on top-final-30.
 
-Run 29 (`make signoff` from an empty folder at 19a1518) signed off the
-slice and was stopped in the top's routing ECO. Run 30 (5a8c10e, in run
-29's folder) built the top (top-final-30) and was stopped in its sign-off
-after LVS: slew and hold pass there, one memory return bit misses setup by
-5.3 ps at SS, and flat timing still fails (setup -34.0 ps at SS into a
-slice, hold -3.5 ps at FF), which the record traces mostly to sign-off's
-derates, which the views' setup constraints do not carry. Its IR passed
-(5.27 mV on VDD, 5.76 mV on VSS); DRC and routing were not finished, so
-its figures are not in the table. Release 1.0 waits for a signed-off top, and
-`signoff run --release` was not run. `make handoff` ran on top-final-28L
-and run 28's slice (34 files, each read back, the manifest naming run28L
-at fe6b3b1). Known weaknesses of the bench, the flow and the checks are
-listed in [doc/verification.rst](doc/verification.rst), where each stays
-until it is fixed.
+Since top-final-30 (`runs/run31.rst`):
+
+- the slices' views table each setup and hold constraint over the data
+  pin's transition with the slice's derates (`flow/common/view_margins.tcl`),
+  checked against the slice's own slack and by `make view-margins`, which
+  must fail on a moved value;
+- the last repair runs twice, the second pass on the extraction of the
+  first, and puts a repeater halfway on a slow wire of a setup path as it
+  does on a slew miss;
+- the hand-off Liberty of the slice is tabled the same way. The top's
+  stays scalar and underated, as the integration notes say.
+
+`make handoff` last ran on top-final-28L and run 28's slice (34 files, each
+read back, the manifest naming run28L at fe6b3b1). The pictures and IR
+maps were not drawn again. Known weaknesses of the bench, the flow and the
+checks are listed in [doc/verification.rst](doc/verification.rst), where
+each stays until it is fixed.
 
 ## Using the repository
 
