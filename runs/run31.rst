@@ -27,21 +27,26 @@ pin, were missing from every setup and hold constraint.
   that pin and edge with the derates and that transition, and the slack
   with neither (``flow/common/view_margins.tcl``). The written value plus
   the underated slack must be the same for every pin of a check, or the
-  writer stops, which checks that the two agree. The hand-off Liberty of
-  both levels is written the same way. ``make view-margins`` runs it on a
+  writer stops, which checks that the two agree. The slice's hand-off
+  Liberty is written the same way. ``make view-margins`` runs it on a
   two-register block, and ``make view-margins-bad`` moves one written value
   by 10 ps and must fail.
+* The top's hand-off Liberty stays scalar and underated. Tabled the same
+  way on top-final-30, it took 84 minutes at SS, and the check then
+  stopped it: the ``pclk`` setup constraints disagreed with the top's own
+  slack by up to 4 ns.
 * The last repair times its new nets on the placement's estimate. On
-  top-final-30 it read +6.4 ps of setup and +5.0 ps of hold, and sign-off
-  -5.3 ps and -4.6 ps. The stage now runs twice, the second pass on the
-  extraction of the first pass's route.
+  top-final-30 it read +6.4 ps of setup and +5.0 ps of hold, and the
+  extraction after its route -5.31 ps and -4.63 ps with the flow's
+  constraints (sign-off: setup -5.3 ps, hold met). The stage now runs
+  twice, the second pass on the extraction of the first pass's route.
 * The setup miss of top-final-30 ends on a ``BUFx16f`` whose wire to a
   write slot's data register had 190 ps of slew at the D pin and 63 ps of
   wire delay. ``repair_timing`` does not split it. A load on a setup path
   below the margin with more than 150 ps of slew, over 40 um from its
   driver, now gets a repeater halfway, as a slew miss does.
 
-The shifts on run 31's first-leg slice (the same stages as run 29's)::
+The shifts on run 29's slice at SS, whose stages run 31 repeated::
 
     view_margins: clk hold 0 ps, 780 constraints shifted by 14.25 to 22.84 ps
     view_margins: clk setup 0 ps, 780 constraints shifted by 18.05 to 33.79 ps
@@ -133,9 +138,9 @@ SDC, SS setup and FF hold on the flow's own estimate at each stage):
      - +6.3 ps, 3,163 buffers
      - -43.5 ps, repair stopped (RSZ-0064) with 8.0 ns of TNS left
 
-The first look at the placed database showed no regression into the slices
-(``make run-top``-style report on ``4_cts.odb`` with the placement's
-estimate): two slice pins below 0 ps, the worst -17.9 ps, against 857 top
+A report on the clock tree's database (``4_cts.odb``, the flow's
+constraints, the placement's estimate) showed no regression into the
+slices: two slice pins below 0 ps, the worst -17.9 ps, against 857 top
 endpoints, the worst -51.6 ps on the write slots' data from the memory
 return port. On the global-route database with the placement's estimate,
 setup was -52.0 ps (TNS -4.0 ns) against run 29's -41.2 ps (TNS -0.4 ns),
